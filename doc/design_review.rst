@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who worked concrete cases through it. A second set of cases was found later by reading the plan and the requirements. Each finding below names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are those of the top-level testbench, named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. A table of 256 or fewer entries filled from index 0 sits in one bank. At full rate that bank is read in every cycle, a commit never finds a free cycle and ``reg_ack`` never returns.
+     - serious
+     - After 16 cycles of waiting, each slice that owes the write starts no packet until a thread reaches a packet boundary, and the top skips one next-hop lookup. The bank comes from the index's low bits. The bound is part of the reference model.
+     - ``commit_bound``
+   * - 2. Four walks of 6, 5, 4 and 3 entries sent to one slice five cycles apart end in consecutive cycles with two-beat headers. The two-window completion queue overflows, a slot never completes and the block stalls for good.
+     - serious
+     - A thread whose walk ends keeps its window and starts nothing until the queue has room.
+     - ``backpressure``
+   * - 3. After a register-domain reset a late acknowledge is taken for the next request; a register reset mid-crossing tears the request fields; a core reset after one slice wrote a commit leaves the copies unequal.
+     - serious
+     - The core reports a busy level, and the register side issues nothing after its reset until busy and acknowledge are low. Request and staging registers have no reset. A commit cut by a core reset is carried out again in every copy.
+     - ``reg_reset``, ``core_reset``
+   * - 4. ``rst_n`` falls just before the edge that writes a control word, the synchronized reset clears the pending-write state at once, and macro pins move inside their setup window in one slice only.
+     - serious
+     - The synchronized reset is used only as a synchronous input to flops, and no reset reaches a macro pin except through a flop.
+     - netlist query that no macro input has a reset in its fan-in (planned with the first routed netlist); sign-off crossings check of the reset
+   * - 5. At a window of 160 bytes the plan gave 20 reorder macros and a third beat that the ports do not have.
+     - serious
+     - Sixteen reorder macros and two beats counted from the window's end at every window size. The window is used from 64 to 128 bytes.
+     - first synthesis cell count and the chosen window, in the runs record
+   * - 6. Forcing the length to zero for the ECO ahead of the length subtract adds 130 to 150 ps to the decode stage.
+     - serious
+     - The length is forced in stage 2, where the control word joins the context.
+     - ECO sign-off timing and the base revision's decode slack, in the runs record
+   * - 7. Lengths 33 to 63 had no outcome.
+     - minor
+     - They end the walk with error code 3.
+     - ``errors``
+   * - 8. A scan capture could be reset by a shifted synchronizer value.
+     - minor
+     - ``scan_mode`` selects the reset pins past the synchronizers.
+     - scan shift simulation, four-state reset check
+   * - 9. ``scan_en`` was held constant in both modes, so its tree was never timed.
+     - minor
+     - The mode ``shift`` times ``scan_en`` as an input with a 4.0 ns budget.
+     - sign-off timing in the mode ``shift``
+   * - 10. A core reset alone can cut a header after its first beat.
+     - minor
+     - The interface states it, and the integration notes require the neighbours to be reset with ``rst_n``.
+     - ``core_reset``
+   * - 11. A read decoded in the cycle a commit is accepted had no outcome.
+     - minor
+     - Acceptance is the cycle the pending-write register becomes valid, and such a read returns the new entry. The ``tbl_*`` paths have equal depth.
+     - ``commit_accept``
+   * - 12. One long list caps throughput through the 64 slots.
+     - minor
+     - The interface states the condition beside the throughput figure.
+     - ``long_list``
+   * - 13. The decode budget left out the macro's derated setup, clock OCV and an early macro clock.
+     - minor
+     - 792 ps at the pins, less the control macros' clock offset.
+     - placed timing report of the decode path, in the runs record
+   * - 14. A thread could read another thread's control word.
+     - minor
+     - Each bank's control word is registered and selected in stage 2 by the bank number carried in the context.
+     - ``long_walks`` (lists that change bank at every entry)
+   * - 15. The dispatcher ignored free threads and could queue behind four long walks.
+     - minor
+     - Thread credits, preferring a slice with a free thread.
+     - ``long_walks``
+   * - 16. The kit's two-port register file model has single-port pins, and its SRAM models OR a write into the old word.
+     - minor
+     - Own models with the Liberty pin names, named in the sign-off macro tables, and no row read in the cycle it is written.
+     - sign-off macros check, gate-level simulation
+   * - 17. The top's outline and strip height depend on the slice's measured area.
+     - minor
+     - The top keeps 696 um and its ends absorb a narrower slice.
+     - floorplan check script
+   * - 18. Fifteen top chains could not hold 32 slice chains evenly.
+     - minor
+     - Sixteen ``clk`` chains of two slice chains each and a seventeenth for ``reg_clk``.
+     - scan shift simulation
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19. The reset synchronizer's output falls at any time in a cycle, and the rest of the logic samples it as data. Some flops take the reset an edge later than others, and a flop that drives a next-hop bank's pins can settle late and write a damaged row. The register domain has the same fault.
+     - serious
+     - Two ordinary flops follow each synchronizer, so assertion and release both reach the logic on a clock edge as a timed synchronous input.
+     - ``core_reset``, ``reg_reset``; sign-off crossings and timing of the reset register
+   * - 20. After a core reset cuts a commit between the control and data writes, ``desc_ready`` rises at once and a walk reads the new length with the old bytes before the commit is redone.
+     - serious
+     - After a core reset, a hold register keeps ``desc_ready`` low until the commit engine has settled: at once with no request, or once a requested commit has been accepted by every copy.
+     - ``core_reset``
+   * - 21. A core reset shorter than the register side's synchronizer, during the acknowledge phase, lets the core start the old commit again after the register side has taken its acknowledge, so the next commit's acknowledge is answered by the old one and the next commit is lost.
+     - serious
+     - The core stays in reset for 32 cycles after the synchronized release, long enough for the register side to lower its request.
+     - ``core_reset`` (short pulse in the acknowledge phase)
+   * - 22. The plan did not say how long ``reg_ack`` lasts or whether ``reg_req`` must fall between requests, so a host could take one acknowledge for two requests.
+     - serious
+     - The interface states the full four-phase handshake and its fastest legal sequence.
+     - ``regport``
+
+Changes after the review
+------------------------
+
+The specification fixes details that the plan left open. Two of them change the plan's rule that every signal crossing the top's strip is registered at both ends. ``res_data`` goes from the slice's result register through the top's write mux into the reorder macros in one cycle, and ``res_ready`` is used by the slice directly, so the top keeps no copy of four 512-bit beats. A slice can then offer a new beat every third cycle, against one every fourth that the throughput case needs. ``pkt_ready`` returns one pending-queue credit per cycle in place of a ready level.

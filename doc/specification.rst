@@ -1,0 +1,267 @@
+Specification
+=============
+
+daroca-eps is the egress encapsulation push-list sequencer of a core router forwarding ASIC. For each packet descriptor it looks up a next-hop entry, walks a linked list of push entries, and builds the encapsulation header that goes ahead of the packet, in a window of 128 bytes. The block is built in ASAP7 at 1.05 GHz as one top, ``daroca_eps``, holding four copies of one hardened partition, ``eps_slice``. The ports, the register map and the outcome of every case where requests meet are in the interface document. This document gives the structure, the cycle timing that the reference model follows, and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Macros
+     - Signal layers
+   * - slice
+     - ``eps_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 8 ``fakeram_256x128``, 4 ``fakeram7_256x32``
+     - M1 to M6
+   * - top
+     - ``daroca_eps``
+     - one
+     - 4 ``fakeram_256x64``, 16 ``fakeregfile_64x64``, 4 slices
+     - M1 to M7
+
+The 68 SRAM macros are 48 in the slices and 20 at the top. M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - 0.952 ns (1.05 GHz)
+     - 10 ns
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The mode ``shift`` holds ``scan_mode`` at 1 and times ``scan_en`` as an ordinary input, so that its buffer tree to every scan mux and clock-gate test enable is timed. The slice has only ``clk``.
+
+Every flip-flop is a scan flip-flop except the first two stages of each reset synchronizer, which need an asynchronous clear. Every clock gate has a test enable driven by ``scan_en``.
+
+Conventions
+-----------
+
+Cycle n is the clock period that follows rising edge n. A register loaded in cycle n holds its new value from cycle n+1. The window size W is 128 bytes. Window byte p is the byte at offset p, 0 to W-1, and a finished header occupies bytes W minus its length to W-1. An entry index A selects bank ``A[1:0]`` and row ``A[9:2]``.
+
+Top pipeline
+------------
+
+Descriptor buffer
+~~~~~~~~~~~~~~~~~
+
+The descriptor buffer is a FIFO of two descriptors. A descriptor is pushed in a cycle where ``desc_valid`` and ``desc_ready`` are high. ``desc_ready`` in cycle n is high when the buffer holds fewer than two descriptors in cycle n and the hold register is clear. The hold register is set during a core reset and is described under "Commit engine".
+
+Lookup
+~~~~~~
+
+In cycle n the oldest buffered descriptor is issued when all of these hold:
+
+- the buffer is not empty,
+- the reorder buffer has a free slot (slots in use fewer than 64),
+- at least one slice has queue room,
+- the next-hop table does not skip this cycle (see "Table writes").
+
+On issue the descriptor is popped, it takes reorder slot ``alloc_ptr`` (then ``alloc_ptr`` counts up, modulo 64), a slice is chosen, and the next-hop bank ``desc_nh_index[1:0]`` is read at row ``desc_nh_index[9:2]``. The read is bypassed when the next-hop pending-write register is valid in cycle n and holds the same index.
+
+The dispatcher keeps two counters for each slice s. ``queued[s]`` counts packets sent to s and not yet popped from its pending queue. ``active[s]`` counts packets sent to s and not yet finished. Slice s has queue room when ``queued[s] < 4``, and a free thread when it also has ``active[s] < 4``. The dispatcher takes the first slice with a free thread in the order ``rr``, ``rr+1``, ``rr+2``, ``rr+3`` (modulo 4), or, if none has a free thread, the first slice with queue room in the same order. On issue ``rr`` becomes the chosen slice plus one. In each cycle both counters of a slice count up by its issue and down by the credit held in the top's input register of ``pkt_ready`` (for ``queued``) or ``res_credit`` (for ``active``).
+
+Dispatch
+~~~~~~~~
+
+In cycle n+1 the next-hop entry is the bank's read data, or the pending-write register's data when bypassed. The packet registers are loaded in cycle n+1: ``pkt_valid`` for the chosen slice only, ``pkt_head`` from entry bits 9:0, ``pkt_error`` 1 when entry bit 10 is clear and 0 otherwise, the slot and the descriptor's fields. The slice sees the packet on its ports in cycle n+2.
+
+Reorder buffer writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer holds 64 slots. Slot k is row k of the sixteen ``fakeregfile_64x64`` macros, and macro m holds bytes 8m to 8m+7 of the slot. Macros 0 to 7 (the first half) take first beats and macros 8 to 15 (the last half) take last beats. The per-slot sideband (length, error, traffic class, payload type) and a complete flag are held in registers.
+
+The top registers each slice's ``res_valid``, ``res_last``, ``res_slot``, ``res_len``, ``res_error``, ``res_tc`` and ``res_payload_type`` in every cycle. ``res_data`` is not registered at the top. In cycle m a slice is a candidate for the half that its registered ``res_last`` selects when its registered ``res_valid`` is high and it was granted neither in cycle m-1 nor in cycle m-2. Each half has its own round-robin pointer and grants the first candidate from the pointer on, and the pointer then moves to the winner plus one. The granted beat is written in cycle m into the half's eight macros, at the registered slot, with the data on the winner's ``res_data`` port. The grant is loaded into the top's ``res_ready`` register for that slice in cycle m, so the slice sees ``res_ready`` in cycle m+1. A last-half write also loads the slot's sideband in cycle m, and the slot's complete flag is set in cycle m+1, so the output stage can see it from cycle m+2.
+
+Output stage
+~~~~~~~~~~~~
+
+The head pointer ``hp`` names the oldest slot. Slots in use are ``alloc_ptr`` minus ``hp``, counted with one extra bit so that 64 can be told from 0. In cycle r the output stage issues a read when the complete flag of slot ``hp`` is set and the occupancy is below 3, where the occupancy is the number of beats in the output queue in cycle r plus one if a read was issued in cycle r-1.
+
+A header is two beats when its error code is 0 and its length is above 64. The first read of such a header reads the first half at row ``hp`` (start of packet, not end). The next read reads the last half (end of packet). Every other header is one read of the last half, with start and end of packet both set. The read that takes the last half clears the slot's complete flag and moves ``hp`` on, in cycle r. The read data arrives in cycle r+1 and is pushed into the output queue in that cycle, with the slot's sideband and the start and end flags.
+
+The header output register drives every ``hdr_*`` output. In cycle x, when ``hdr_valid`` is low or ``hdr_ready`` is high, the register is loaded with the head of the output queue, which is popped, and ``hdr_valid`` is loaded high. When the queue is empty in that case, ``hdr_valid`` is loaded low. The output queue holds three beats, which the occupancy rule never exceeds.
+
+Slice pipeline
+--------------
+
+Inputs and pending queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice registers ``pkt_*`` and ``tbl_*`` at its edge in every cycle. A packet seen on the ports in cycle n is in the input register in cycle n+1, is pushed into the pending queue in cycle n+1 and can be popped from cycle n+2. The pending queue is a FIFO of four packets. A pop in cycle n makes ``pkt_ready`` high in cycle n+1.
+
+Thread barrel
+~~~~~~~~~~~~~
+
+Four threads share the pipeline as a barrel. The thread context moves through four register stages, R3 to R0 to R1 to R2 and back to R3, one step per cycle, so each thread is in the decode stage once every four cycles. The context holds: busy, error code, start offset (0 to W), entry count (0 to 32), reorder slot, payload type, TTL, traffic class, entropy, the control word of the last entry read, the window of W bytes, and for the read in flight the issue flag, bank, row and bypass flag. After reset every thread is idle.
+
+Stage 0, decode (cycle n, context C in R3). The decode stage first decides whether the thread's walk ends, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - C is idle
+     - The thread may start a packet.
+   * - C has an error code (set at the start)
+     - The walk ends with that code.
+   * - length of C's control word above 32
+     - The walk ends with code 3.
+   * - length above the start offset
+     - The walk ends with code 2.
+   * - end flag set
+     - The walk ends with no error. The header length is W minus (start minus length).
+   * - entry count equal to 32
+     - The walk ends with code 4.
+   * - otherwise
+     - The walk goes on. The start offset becomes start minus length, the entry count counts up, and the entry at the control word's next pointer is read.
+
+A walk that ends is pushed into the completion queue when the queue holds fewer than two windows in cycle n. The push takes the window, the header length (0 for an error), the error code, the slot, the traffic class and the payload type, and makes ``res_credit`` high in cycle n+1. The thread may then start a packet in the same cycle. When the completion queue is full, the thread keeps its whole context, reads nothing, and decides again four cycles later.
+
+A thread that may start a packet pops the pending queue when the queue is not empty in cycle n and the slice is not starving (see "Table writes"). The new context takes the packet's fields, a start offset of W, a window of zeros, and either the packet's error code with no read and an entry count of 0, or, with no error, a read of the list head and an entry count of 1. A thread that cannot start becomes idle.
+
+A read of entry A drives the control macro of bank ``A[1:0]`` with row ``A[9:2]`` in cycle n. The bypass flag is set when the pending-write register is valid in cycle n and holds index A. The issue flag, bank, row and bypass flag go with the context into R0.
+
+Stage 1 (cycle n+1, R0). The data macros of the bank are read at the row from R0. The control macro's read data is loaded into that bank's control register.
+
+Stage 2 (cycle n+2, R1). The control word is the pending-write register's when bypassed, or the bank's control register, and is loaded into the context. The data macros' read data is loaded into that bank's data register.
+
+Stage 3 (cycle n+3, R2). The 32 entry bytes are the pending-write register's when bypassed, or the bank's data register. The field-insert unit fills them as the interface document states. The crossbar writes entry bytes 0 to L-1 into window bytes S-L to S-1, where S is the context's start offset and L the control word's length, leaving every other window byte unchanged. When L is above 32 or above S the window is not used afterwards.
+
+Stages 1 to 3 do nothing for a context whose issue flag is clear, and the context passes unchanged.
+
+Completion queue and result beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The completion queue is a FIFO of two windows. The result register drives every ``res_*`` output but ``res_credit``. In cycle x, when ``res_valid`` is low or ``res_ready`` is high, the register is loaded from the queue head if the queue is not empty, and ``res_valid`` is loaded high. A header is two beats when its error code is 0 and its length is above 64. Its first beat carries window bytes W-128 to W-65 (zero where the offset is negative) with ``res_last`` low. Every last beat carries window bytes W-64 to W-1 with ``res_last`` high, and pops the queue. An error beat carries zero data. The length, error code, slot, traffic class and payload type go with every beat. When the queue is empty in that case, ``res_valid`` is loaded low.
+
+Table writes
+~~~~~~~~~~~~
+
+The commit engine at the top sends a push entry to all four slices as nine word strobes (words 0 to 7 are the bytes, word 8 the control word) and then a commit with the entry index, one per cycle, on ``tbl_*``. The slice's staging words are loaded from the input register. The commit loads the pending-write register from the staging words and the index, and the cycle in which that register becomes valid is the commit's acceptance cycle. Because the ``tbl_*`` paths to the four slices have the same depth, every copy accepts a commit in the same cycle.
+
+The pending-write register is written to the macros of its bank in two parts. The control macro is written in a cycle in which the decode stage does not read that bank. The two data macros are written together in a cycle in which stage 1 does not read that bank. When the last part has been written, in cycle m, the register is cleared and ``tbl_done`` is high in cycle m+1. Its contents stay unchanged until the next commit, so a bypassed read in stages 2 and 3 takes them even after the clear.
+
+The register counts the cycles it has been valid, from 0 in the acceptance cycle. From count 16 on the slice starves: a thread that may start a packet does not pop the pending queue and becomes idle. Its empty decode slot frees the control macros in that cycle and the data macros in the next, and the writes take them.
+
+The next-hop table at the top has a pending-write register of its own, loaded by the commit engine and valid from the next cycle (its acceptance cycle). It is written in a cycle in which the lookup does not read its bank. From count 16 on, the lookup does not issue in that cycle, and the write takes the free cycle.
+
+Commit engine and register port
+-------------------------------
+
+The register port runs on ``reg_clk``. Its inputs are registered in every cycle. Its state machine has five states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+   * - wait for core
+     - Entered by a register-domain reset. Goes to idle once the synchronized busy and acknowledge levels are both low.
+   * - idle
+     - A registered request is served. A write of ``COMMIT`` loads the commit register, raises the request level and goes to commit request. Any other access is done in this cycle (write, or read into the read-data register), loads ``reg_ack`` high and goes to local acknowledge.
+   * - local acknowledge
+     - When the registered ``reg_req`` is low, loads ``reg_ack`` low and goes to idle.
+   * - commit request
+     - When the synchronized acknowledge is high, lowers the request level, loads ``reg_ack`` high and goes to commit acknowledge.
+   * - commit acknowledge
+     - When the registered ``reg_req`` and the synchronized acknowledge are both low, loads ``reg_ack`` low and goes to idle.
+
+The request level crosses to ``clk`` through a two-flop synchronizer. The commit register and the staging registers are not reset, and the request holds them stable while the core reads them. The core's acknowledge and busy levels come from registers and cross to ``reg_clk`` through two-flop synchronizers.
+
+The commit engine runs on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+   * - idle
+     - When the synchronized request is high, goes to send for a push entry or to commit for a next-hop entry.
+   * - send
+     - Sends words 0 to 8 on the ``tbl_*`` registers in nine cycles, then goes to commit.
+   * - commit
+     - Sends the commit with the index, or loads the next-hop pending-write register, and goes to wait.
+   * - wait
+     - For a push entry, collects ``tbl_done`` from every slice (registered at the top's edge). For a next-hop entry, waits for its pending-write register to clear. Then loads the acknowledge level high and goes to acknowledge.
+   * - acknowledge
+     - When the synchronized request is low, loads the acknowledge level low and goes to idle.
+
+The busy level is a register that is high whenever the engine is not idle or the acknowledge level is high.
+
+The hold register that keeps ``desc_ready`` low is set during a core reset. It is cleared in a cycle in which the engine is idle and the synchronized request is low, or in which the engine is in wait. So after a core reset no descriptor is taken until any requested commit has been accepted by every copy.
+
+Resets
+------
+
+Each reset enters through a synchronizer of two flops that are cleared asynchronously by the reset pin and released by the clock, followed by two ordinary flops, so that both the assertion and the release reach the logic on a clock edge. In the ``clk`` domain a counter follows, which holds the core in reset for 32 cycles after the second ordinary flop rises, so a short pulse still resets the whole core and lets the register side see an acknowledge that was high before the reset. The reset register after the counter drives the logic as a synchronous input only, and no reset reaches a macro pin except through a flop. With ``scan_mode`` high the logic takes the reset pin directly in place of the synchronized reset.
+
+The top passes its core reset to each slice through one register at the top and one in the slice, so the slices leave reset two cycles after the top. The reset timing seen at the ports is in the interface document.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is planned at 160 x 242 um: 12,640 um2 of macros and about 9,000 um2 of placed cells at 56% utilization. The outline is set from the measured cell area at RTL freeze. A bank column of data-low macro, control macro and data-high macro is 84 + 42 + 84 = 210 um high, which with the 16 um pin band sets the height. Each bank is one such column, with the control macro in the middle. Bank 0 stands at the west edge and bank 3 at the east edge, and banks 1 and 2 stand about 23 um inside them, so that the outer banks have a channel for their pins and read registers. Every macro's pins face the center, so the west banks are mirrored. The decode logic sits in the middle of the center column, level with the four control macros. The window barrel and the crossbar fill the rest of the center column. The result registers and all pins lie in a 16 um band along the south edge, below the macro columns.
+
+Top
+~~~
+
+The top is 696 x 348 um, a 2:1 rectangle. The four slices stand in a row along the north edge, slice 0 in the west, with channels of 12 um between them: 4 x 160 + 3 x 12 = 676 um of the 696. The strip of about 100 um below them holds the reorder buffer, the output stage, the next-hop banks and the dispatcher. The reorder macros stand in eight pairs along the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks and the dispatcher sit at the east end, next to the descriptor pins, and the register port logic at the west end.
+
+The strip height is set by the wires that converge on the reorder buffer. Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. 100 um gives about 3,600 horizontal tracks on M4 and M6, so the crossing needs about a third of them. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly.
+
+Clock, power and scan
+---------------------
+
+The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The ``reg_clk`` tree is local to the register port at the west end.
+
+The top's power grid uses M8 and M9 straps that reach each slice's M6 power pins through stacked vias. The top is fed from a bump grid over the block, and its source points model the bumps' positions and size. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, using the macro powers of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64).
+
+Each slice has eight scan chains. Each of the top's 16 ``clk`` chains holds two slice chains and a share of the top's own ``clk`` flops, and a 17th chain holds the ``reg_clk`` flops, so no chain mixes clocks and none ends on a synchronizer's first stage. Shift runs at 100 MHz.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - descriptor interface, inputs and ``desc_ready``
+     - 380 ps outside, from the mean clock arrival
+   * - header interface, outputs and ``hdr_ready``
+     - 430 ps outside
+   * - register port, in and out
+     - 2.0 ns outside, on ``reg_clk``
+   * - every port in the mode ``shift``
+     - 4.0 ns outside
+   * - SLVT cells
+     - at most 28% at each level
+   * - decode stage
+     - arrival at the control macro pins at most 792 ps after the launching edge at SS with OCV
+
+The decode budget is 952 ps less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
+
+Sizing
+------
+
+The sizing parameter is the window size in bytes, ``WINDOW_BYTES`` of ``eps_slice`` (128 planned, 48 to 160 accepted). It scales the thread windows, the crossbar and the completion queue. The reorder buffer keeps sixteen macros and two beats for every window, because a row holds 128 bytes, so the window is used from 64 bytes, the throughput case's 64-byte headers, to 128. Cells are counted at the first synthesis. If the slice comes out above 62,000 cells the window is lowered toward the count, and if it comes out below at 128 bytes the planned size is corrected to the measured count. The top instantiates the slice with no parameter override.
+
+ECO provisions
+--------------
+
+The ECO revision uses control word bit 20 as a conditional flag and bits 24:21 as a payload-type mask. An entry whose flag is set, and whose mask bit selected by the packet's payload type is set, adds zero bytes, and its next pointer is still followed. The length is forced to zero in stage 2, where the control word is selected into the thread context, so the decode stage still starts from a plain register and the place stage reads the same field. The payload type travels in the thread context from the base revision on. The change is about 20 flops for bits 24:20 in the per-bank control registers and a small mux, and the placement leaves room for new cells near the stage 2 selection.

@@ -1,0 +1,74 @@
+# daroca_eps: the specification's limits for the top
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the planned 20,000 of the top's own
+
+[limits]
+ir_drop_pct = 2.0              # the top's share of 3% per rail
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.952              # 1.05 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 4.0                # register port, 250 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]        # adjacent header editor
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]        # packet modifier
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeregfile_64x64 = 1.0
+
+[[goal]]
+figure = "bench_entries_per_cycle"
+min = 3.96
