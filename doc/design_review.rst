@@ -115,6 +115,72 @@ Second set of cases
      - The interface states the full four-phase handshake and its fastest legal sequence.
      - ``regport``
 
+Review of the specification
+---------------------------
+
+The specification, with the changes listed at the end of this page, was reviewed against the requirements in the same way. Cases that held: the result path loses, repeats or misplaces no beat; one header per cycle holds in steady state with a slice able to offer a beat every third cycle; the pending queue never overflows and the dispatcher cannot deadlock; the acknowledge bound recomputes to about 157 cycles; the reset edges 4, 36 and 37 and the register handshake are consistent; the decode budget, the outline arithmetic and the scan chain count hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23. If the core's request synchronizer were reset, it would read 0 in the first cycle after a core reset, the hold register would clear, and a walk could read a control word that the reset left old beside bytes that it left new.
+     - serious
+     - The specification states that no synchronizer flop is reset, so the core sees the true request level when it leaves reset. The RTL's synchronizers have no reset.
+     - ``core_reset`` (reset during a commit held by single-bank traffic)
+   * - 24. If the busy and acknowledge synchronizers were reset, the register side would leave its wait state at once after its reset, and the acknowledge of an older commit would be taken for the next one.
+     - serious
+     - As above: the synchronizers are not reset.
+     - ``reg_reset`` (reset during a held commit, then a new commit)
+   * - 25. The reset value of the core's acknowledge level was not stated. Kept through a core reset, it would leave the register side waiting for ever.
+     - serious
+     - The acknowledge and busy levels are cleared by a core reset, and the reason for the stretch is stated in terms of the request level.
+     - ``core_reset`` (short pulse in the acknowledge phase)
+   * - 26. The slice had no port budgets and no pin order, and the result path across the strip had no budget.
+     - serious
+     - The slice's budgets are derived in the constraints document, the ``res_data`` pin order is stated in the floorplan, and the repeaters are counted at the top.
+     - sign-off timing at both levels and flat timing across them
+   * - 27. ``hdr_ready`` reaches clock gates spread along 550 um of the south edge.
+     - minor
+     - The path is budgeted at about 490 ps in the specification.
+     - sign-off timing of the ``hdr_ready`` input
+   * - 28. The sizing rule had no floor or ceiling, and ``CONFIG`` named a fixed window.
+     - minor
+     - The usable range is 64 to 128 bytes, with the reason, and ``CONFIG`` reports the window size.
+     - ``regport``
+   * - 29. The long-list and back-pressure rows counted 64 descriptors, leaving out the descriptor buffer.
+     - minor
+     - Corrected to 65.
+     - ``long_list``
+   * - 30. ``STATUS`` bit 0 (busy) could never read 1, because the port serves a read only after a commit has been acknowledged.
+     - minor
+     - ``STATUS`` is removed, and its address reads zero.
+     - ``regport``
+   * - 31. The core reset's assertion latency was not stated.
+     - minor
+     - ``desc_ready`` and ``hdr_valid`` fall at the fourth edge after ``rst_n`` falls, and earlier transfers are normal ones.
+     - ``core_reset``
+   * - 32. A reset of both domains during one commit can leave the copies of the entry unequal, with no redo.
+     - minor
+     - Not fixed in hardware: the interface states that such an entry must be committed again. Clearing the request only through the handshake would need a further state on the register side for a case that needs two resets at once.
+     - none; stated in the interface
+   * - 33. A request held across a register-domain reset can be carried out twice.
+     - minor
+     - Stated in the interface. The second commit writes the same entry.
+     - none; stated in the interface
+   * - 34. The slice's legal ``res_ready`` pattern was not stated.
+     - minor
+     - The interface states that the top never grants a slice in two consecutive cycles or in the cycle after that.
+     - ``backpressure`` and the cycle-by-cycle comparison
+   * - 35. The macro timing figures rest on a typical-only view, and the slice height did not add up.
+     - minor
+     - Both are stated as such in the specification.
+     - none
+
 Changes after the review
 ------------------------
 

@@ -118,7 +118,7 @@ A header that ends in an error is one beat with ``hdr_len`` 0, all data bytes ze
    * - 1
      - The next-hop entry is invalid (bit 10 clear). No push entry is read.
    * - 2
-     - Window overflow: an entry's length is larger than the bytes left in the 128-byte window.
+     - Window overflow: an entry's length is larger than the bytes left in the window.
    * - 3
      - An entry's length is 33 to 63.
    * - 4
@@ -230,14 +230,10 @@ The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
      - ``COMMIT``
      - read, write
      - A write commits the staged entry. Bits 9:0 give the index, and bit 16 the table (0 push entry, 1 next hop). ``reg_ack`` returns once every copy has been written. A read returns the last value written.
-   * - 0x11
-     - ``STATUS``
-     - read
-     - Bit 0 is the core's commit engine busy, as seen in the ``reg_clk`` domain.
    * - 0x12
      - ``CONFIG``
      - read
-     - Bits 7:0 window size in bytes (128), bits 15:8 the number of slices (4).
+     - Bits 7:0 window size in bytes, bits 15:8 the number of slices (4).
 
 Reads of other addresses return zero, and writes to them are acknowledged and have no effect. The staging registers have no reset and keep their values through both resets. A push-entry commit writes all of the staged bytes and the control word, so words that do not change between two commits need not be written again.
 
@@ -254,11 +250,11 @@ Where requests meet
    * - A commit meets continuous traffic on the same bank.
      - The commit waits at most 16 cycles for a free macro cycle. After that, each slice that still owes the write starts no new packet until one of its threads reaches a packet boundary, whose empty read slot takes the write. The next-hop table skips one lookup. The commit is acknowledged at most about 160 clk cycles after it reaches the core, plus the crossings.
    * - ``hdr_ready`` is held low.
-     - Headers wait in the reorder buffer. Once it holds 64 headers, ``desc_ready`` falls. No header is lost.
+     - Headers wait in the reorder buffer. Once its 64 slots are taken and the descriptor buffer holds two more descriptors, ``desc_ready`` falls. No header is lost.
    * - A slice's completion queue (two windows) is full.
      - A thread whose walk ends keeps its window and starts nothing until the queue has room. No read of a walk in progress is delayed.
    * - One long list among short ones.
-     - The reorder buffer holds 64 headers. Once 64 descriptors have been taken after the long one, ``desc_ready`` falls until the long header leaves. The rate of four entries per cycle holds while every header leaves no more than 64 descriptors after it entered.
+     - The reorder buffer holds 64 headers. Once 65 descriptors have been taken after the long one (63 in the reorder buffer and two in the descriptor buffer), ``desc_ready`` falls until the long header leaves. The rate of four entries per cycle holds while every header leaves no more than 64 descriptors after it entered.
    * - Two commits.
      - The port serves one request at a time, so a commit starts only after the previous one is acknowledged.
    * - A register-domain request while the core is in reset.
@@ -277,6 +273,10 @@ A core reset (``rst_n`` low) alone drops every packet in flight, empties the des
 The exact timing, for a testbench that releases ``rst_n`` away from a clock edge: let edge 1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core's reset register falls at edge 36, so the first state change of the core logic is at edge 37. With no commit requested, ``desc_ready`` rises at edge 37.
 
 A register-domain reset (``reg_rst_n`` low) alone leaves traffic running, and a commit already handed to the core completes. ``reg_ack`` is low during the reset. After it, the port serves no request until the core's busy level and its acknowledge, both synchronized to ``reg_clk``, are low. The exact timing: let edge 1 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is high. The register domain's reset register falls at edge 4, and a request waiting at that time is taken into the port's input register at edge 5 at the earliest.
+
+The assertion takes effect on a clock edge too. ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after ``rst_n`` falls. A descriptor taken or a beat sent at an earlier edge is a normal transfer, and the descriptor is then dropped with the rest.
+
+A register-domain reset during a commit that the core has not yet seen drops the request. A host that holds ``reg_req`` for the same commit across the reset has it carried out once more after the reset, which writes the same entry again. If both domains are reset during one commit, the copies of that entry may differ and the entry must be committed again.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -315,7 +315,7 @@ Partition ports
    * - ``res_ready``
      - 1
      - in
-     - Grant. The beat offered in the previous cycle has been written.
+     - Grant. The beat now offered has been written and is replaced at the end of this cycle. The top never grants a slice in two consecutive cycles or in the cycle after that.
    * - ``res_slot``, ``res_last``, ``res_len``, ``res_error``, ``res_tc``, ``res_payload_type``, ``res_data``
      - 6, 1, 8, 3, 3, 2, 512
      - out

@@ -178,7 +178,7 @@ The register port runs on ``reg_clk``. Its inputs are registered in every cycle.
    * - commit acknowledge
      - When the registered ``reg_req`` and the synchronized acknowledge are both low, loads ``reg_ack`` low and goes to idle.
 
-The request level crosses to ``clk`` through a two-flop synchronizer. The commit register and the staging registers are not reset, and the request holds them stable while the core reads them. The core's acknowledge and busy levels come from registers and cross to ``reg_clk`` through two-flop synchronizers.
+The request level crosses to ``clk`` through a two-flop synchronizer. The commit register and the staging registers are not reset, and the request holds them stable while the core reads them. The core's acknowledge and busy levels come from registers and cross to ``reg_clk`` through two-flop synchronizers. No synchronizer flop is reset, so each keeps sampling through a reset of its own domain and shows the other domain's true level when the reset ends. The request level is cleared by a register-domain reset, and the acknowledge and busy levels by a core reset.
 
 The commit engine runs on ``clk``.
 
@@ -205,7 +205,7 @@ The hold register that keeps ``desc_ready`` low is set during a core reset. It i
 Resets
 ------
 
-Each reset enters through a synchronizer of two flops that are cleared asynchronously by the reset pin and released by the clock, followed by two ordinary flops, so that both the assertion and the release reach the logic on a clock edge. In the ``clk`` domain a counter follows, which holds the core in reset for 32 cycles after the second ordinary flop rises, so a short pulse still resets the whole core and lets the register side see an acknowledge that was high before the reset. The reset register after the counter drives the logic as a synchronous input only, and no reset reaches a macro pin except through a flop. With ``scan_mode`` high the logic takes the reset pin directly in place of the synchronized reset.
+Each reset enters through a synchronizer of two flops that are cleared asynchronously by the reset pin and released by the clock, followed by two ordinary flops, so that both the assertion and the release reach the logic on a clock edge. In the ``clk`` domain a counter follows, which holds the core in reset for 32 cycles after the second ordinary flop rises. A short pulse then still resets the whole core, and a request that the register side lowered on an acknowledge seen before the reset has reached the core's synchronizer before the commit engine leaves reset. That takes about 14 ns of the 34 ns that the stretch gives. The reset register after the counter drives the logic as a synchronous input only, and no reset reaches a macro pin except through a flop. With ``scan_mode`` high the logic takes the reset pin directly in place of the synchronized reset.
 
 The top passes its core reset to each slice through one register at the top and one in the slice, so the slices leave reset two cycles after the top. The reset timing seen at the ports is in the interface document.
 
@@ -215,14 +215,14 @@ Floorplan
 Slice
 ~~~~~
 
-The slice core is planned at 160 x 242 um: 12,640 um2 of macros and about 9,000 um2 of placed cells at 56% utilization. The outline is set from the measured cell area at RTL freeze. A bank column of data-low macro, control macro and data-high macro is 84 + 42 + 84 = 210 um high, which with the 16 um pin band sets the height. Each bank is one such column, with the control macro in the middle. Bank 0 stands at the west edge and bank 3 at the east edge, and banks 1 and 2 stand about 23 um inside them, so that the outer banks have a channel for their pins and read registers. Every macro's pins face the center, so the west banks are mirrored. The decode logic sits in the middle of the center column, level with the four control macros. The window barrel and the crossbar fill the rest of the center column. The result registers and all pins lie in a 16 um band along the south edge, below the macro columns.
+The slice core was planned at 160 x 242 um: 12,640 um2 of macros and about 9,000 um2 of placed cells at 56% utilization. The outline is set from the measured cell area at RTL freeze. A bank column of data-low macro, control macro and data-high macro is 84 + 42 + 84 = 210 um high, and with the 16 um pin band that is 226 um. The rest of the height is room for the center column's logic, and the width follows from the measured area at 56%. Each bank is one such column, with the control macro in the middle. Bank 0 stands at the west edge and bank 3 at the east edge, and banks 1 and 2 stand about 23 um inside them, so that the outer banks have a channel for their pins and read registers. Every macro's pins face the center, so the west banks are mirrored. The decode logic sits in the middle of the center column, level with the four control macros. The window barrel and the crossbar fill the rest of the center column. The result registers and all pins lie in a 16 um band along the south edge, below the macro columns.
 
 Top
 ~~~
 
 The top is 696 x 348 um, a 2:1 rectangle. The four slices stand in a row along the north edge, slice 0 in the west, with channels of 12 um between them: 4 x 160 + 3 x 12 = 676 um of the 696. The strip of about 100 um below them holds the reorder buffer, the output stage, the next-hop banks and the dispatcher. The reorder macros stand in eight pairs along the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks and the dispatcher sit at the east end, next to the descriptor pins, and the register port logic at the west end.
 
-The strip height is set by the wires that converge on the reorder buffer. Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. 100 um gives about 3,600 horizontal tracks on M4 and M6, so the crossing needs about a third of them. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly.
+The strip height is set by the wires that converge on the reorder buffer. Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. 100 um gives about 3,600 horizontal tracks on M4 and M6, so the crossing needs about a third of them. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly. The slice's ``res_data`` pins run from byte 0 in the west to byte 63 in the east, in the order of the reorder pairs below, so that no result byte crosses more than the strip's width. The 2,048 result nets need repeaters across the strip, which the top's cell count includes.
 
 Clock, power and scan
 ---------------------
@@ -254,12 +254,14 @@ Budgets
    * - decode stage
      - arrival at the control macro pins at most 792 ps after the launching edge at SS with OCV
 
-The decode budget is 952 ps less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
+The decode budget is 952 ps less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The macros have only a typical timing view (0.7 V, 25 C), so their setup and clock-to-output at SS and FF are estimates from that view with a 10% derate.
+
+The paths that cross the slice's edge are budgeted as follows. Registered slice inputs have most of the cycle outside the slice. ``res_data`` leaves the slice's result register near its south edge and reaches the reorder macros through the write mux, and ``res_ready`` leaves the top's grant register and reaches the clock-gate enables of the slice's result register. The slice's share of each is stated in the constraints document. ``hdr_ready`` reaches the clock gates of the header output register, which stand above their pins across about 550 um of the south edge, within 952 less 430 less 30 ps, about 490 ps. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
 
 Sizing
 ------
 
-The sizing parameter is the window size in bytes, ``WINDOW_BYTES`` of ``eps_slice`` (128 planned, 48 to 160 accepted). It scales the thread windows, the crossbar and the completion queue. The reorder buffer keeps sixteen macros and two beats for every window, because a row holds 128 bytes, so the window is used from 64 bytes, the throughput case's 64-byte headers, to 128. Cells are counted at the first synthesis. If the slice comes out above 62,000 cells the window is lowered toward the count, and if it comes out below at 128 bytes the planned size is corrected to the measured count. The top instantiates the slice with no parameter override.
+The sizing parameter is the window size in bytes, ``WINDOW_BYTES`` of ``eps_slice`` (128 planned, 48 to 160 accepted by the requirements, 64 to 128 usable here). Below 64 the throughput case's 64-byte header no longer fits, and above 128 a header's first bytes fall outside the two beats that a reorder row holds. It scales the thread windows, the crossbar and the completion queue. The reorder buffer keeps sixteen macros and two beats for every window, because a row holds 128 bytes, so the window is used from 64 bytes, the throughput case's 64-byte headers, to 128. Cells are counted at the first synthesis. If the slice comes out above 62,000 cells the window is lowered toward the count, and if it comes out below at 128 bytes the planned size is corrected to the measured count. The top instantiates the slice with no parameter override.
 
 ECO provisions
 --------------

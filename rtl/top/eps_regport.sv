@@ -19,7 +19,6 @@ module eps_regport (
 );
 
   localparam logic [7:0] ADDRESS_COMMIT = 8'h10;
-  localparam logic [7:0] ADDRESS_STATUS = 8'h11;
   localparam logic [7:0] ADDRESS_CONFIG = 8'h12;
   localparam int STAGED_WORDS = 11;
   localparam logic [7:0] WINDOW_BYTES = 8'd128;
@@ -126,7 +125,6 @@ module eps_regport (
     end
     case (addr_q)
       ADDRESS_COMMIT: read_data = commit_word;
-      ADDRESS_STATUS: read_data = {31'd0, busy_sync};
       ADDRESS_CONFIG: read_data = {16'd0, SLICES, WINDOW_BYTES};
       default: ;
     endcase
