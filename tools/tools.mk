@@ -1,0 +1,11 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+
+# $(call synthesize,TOP,RTL_LIST,SDC,NETLIST,REPORT_DIR,BLACKBOXES,LIBERTY)
+synthesize = SYNTH_LIBS="$(7)" SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6)
+
+# the layout flow runs the place-and-route program where it would run openroad
+LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE)
+
+# $(call layout_script,SCRIPT): a plain script in the place-and-route program
+layout_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
