@@ -40,12 +40,12 @@ Ports                             Clock    Direction  Outside max  Outside min
 ``hdr_*`` but ``hdr_ready``       clk      out        430          0
 ``hdr_ready``                     clk      in         430          0
 ``reg_*``                         reg_clk  in and out 2,000        0
-``scan_*``                        clk      in and out 0            0
+``scan_*``                        clk      in and out 380          0
 every port in ``shift``           own      in and out 4,000        0
 ================================= ======== ========== ============ ============
 
-The scan ports carry no data in the mode ``func`` and are constrained only so that every endpoint is
-timed.
+The scan ports carry no data in the mode ``func``. They take the descriptor's budget there, so that
+every endpoint is timed and a chain's last flip-flop still has to stand near its pin.
 
 Exceptions
 ----------

@@ -1,0 +1,55 @@
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en low, so every scan flop and clock gate takes functional data
+set_case_analysis 0 [get_ports scan_en]
+# scan_mode low, as in every functional cycle
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# memories with a typical view only
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+set_timing_derate -late -cell_check 1.10 $memories
+
+# drive and load at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# packet interface
+set packet_inputs [get_ports {pkt_valid pkt_head[*] pkt_slot[*] pkt_payload_type[*] pkt_ttl[*] pkt_tc[*] pkt_entropy[*] pkt_error[*]}]
+set_input_delay {*}$outside -max 680 $packet_inputs
+set_input_delay {*}$outside -min 0 $packet_inputs
+set_output_delay {*}$outside -max 680 [get_ports pkt_ready]
+set_output_delay {*}$outside -min 0 [get_ports pkt_ready]
+
+# result interface; the result words also pass the reorder multiplexer and meet a memory's setup outside
+set result_outputs [get_ports {res_valid res_slot[*] res_last res_len[*] res_error[*] res_tc[*] res_payload_type[*] res_data[*] res_credit}]
+set_output_delay {*}$outside -max 720 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+set_input_delay {*}$outside -max 600 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+
+# table interface
+set table_inputs [get_ports {tbl_wstrobe tbl_word[*] tbl_wdata[*] tbl_commit tbl_addr[*]}]
+set_input_delay {*}$outside -max 680 $table_inputs
+set_input_delay {*}$outside -min 0 $table_inputs
+set_output_delay {*}$outside -max 680 [get_ports tbl_done]
+set_output_delay {*}$outside -min 0 [get_ports tbl_done]
+
+# reset and scan
+set control_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max 680 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 680 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

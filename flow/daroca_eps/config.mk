@@ -1,0 +1,45 @@
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+SLICE_VIEWS_DIR = $(PROJECT_DIR)/build/eps_slice
+
+export PLATFORM = asap7
+export DESIGN_NAME = daroca_eps
+export DESIGN_NICKNAME = daroca_eps
+export SDC_FILE = $(PROJECT_DIR)/constraints/daroca_eps.func.sdc
+
+# libraries: every threshold, slow and fast corners; memories and the slice's views in both
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORY_NAMES = fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_VIEWS_DIR)/eps_slice.lef
+MEMORY_LIBS = $(foreach m,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS_DIR)/eps_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_VIEWS_DIR)/eps_slice_fast.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_VIEWS_DIR)/eps_slice_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# floorplan
+export DIE_AREA = 0 0 696 348
+export CORE_AREA = 1.08 1.08 694.92 346.92
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# routing layers; M8 and M9 carry only power
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(COMMON_DIR)/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_placed.tcl
