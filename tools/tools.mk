@@ -9,3 +9,6 @@ LAYOUT_TOOL = OPENROAD_EXE=$(PNR_EXE)
 
 # $(call layout_script,SCRIPT): a plain script in the place-and-route program
 layout_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
+
+# $(call prove_equal,TOP,RTL_LIST,NETLIST,WORK_DIR,MEMORIES,CLOCKS,BLACKBOXES)
+prove_equal = EQUIVALENCE_MEMORIES="$(5)" EQUIVALENCE_CLOCKS="$(6)" $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4) $(7)

@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# tools/equivalence.sh TOP RTL_LIST NETLIST WORK_DIR [BLACKBOX ..]
+# proves NETLIST equal to the RTL with scan_en held low; scan_out leaves both sides,
+# because the stitched chains drive it and the RTL ties it low
+set -euo pipefail
+top=$1
+rtl_list=$2
+netlist=$3
+work=$4
+shift 4
+boxes=("$@")
+
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+libs=()
+for kind in AO INVBUF OA SEQ SIMPLE; do
+  for vt in LVT RVT SLVT; do
+    libs+=("$(ls "$platform"/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_*.lib* | head -1)")
+  done
+done
+for memory in ${EQUIVALENCE_MEMORIES}; do
+  libs+=("$platform/lib/NLDM/$memory.lib")
+done
+
+netlist=$(realpath "$netlist")
+rtl_list=$(realpath "$rtl_list")
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(cd "$work" && pwd -P)
+cd "$work"
+
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for box in "${boxes[@]}"; do
+  box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+  -o in/ref.v --findings in/findings.txt $(cat "$rtl_list") > ref.log 2>&1
+
+# the netlist's copy keeps scan_out as an inner wire
+python3 - "$netlist" in/net.v "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+start = text.index(f"module {top}")
+end = text.index("endmodule", start)
+body = text[start:end]
+body = re.sub(r"\(\s*", "(", body, count=1)
+body = re.sub(r",\s*scan_out\b", "", body, count=1) if re.search(r",\s*scan_out\b", body[:body.index(";")]) else re.sub(r"\bscan_out\s*,\s*", "", body, count=1)
+body = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1)
+open(target, "w").write(text[:start] + body + text[end:])
+PY
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
+  printf "liberty_files: ["
+  printf "'%s', " "${libs[@]}" | sed 's/, $//'
+  echo "]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [${EQUIVALENCE_CLOCKS}]"
+  echo "constants: {scan_en: 0}"
+  if [[ ${EQUIVALENCE_CLOCKS} == *,* ]]; then
+    echo "control_rule: off"
+  fi
+  echo "budget_wall_s: ${EQUIVALENCE_WALL:-1200}"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > job.yaml
+
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -o "Verdict: .*" run.log | cut -c1-300 || echo "Verdict: none (exit $status)"
+exit $status
