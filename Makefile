@@ -23,21 +23,30 @@ TOP_MEMORY_LIBS := $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/
 
 # scripts behind each stage, per level
 FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
-PLACE_COMMON := $(addprefix flow/common/,repair_placed.tcl report_placed.tcl write_def.tcl)
+PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
+CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl)
 floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
-place_scripts = flow/$(1)/config.mk $(PLACE_COMMON)
+place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl $(PLACE_COMMON)
+cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) constraints/$(1).func.sdc
+route_scripts = flow/$(1)/config.mk
+finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
-.PHONY: all flow synth floorplan place abstract check-floorplan images clean FORCE
-.PHONY: $(SLICE_NAME)-synth $(SLICE_NAME)-floorplan $(SLICE_NAME)-place $(SLICE_NAME)-abstract
-.PHONY: $(TOP_NAME)-synth $(TOP_NAME)-floorplan $(TOP_NAME)-place
-.PHONY: cts route finish
+.PHONY: all flow synth floorplan place cts grt route finish abstract check-floorplan images clean FORCE
+.PHONY: signoff signoff-$(SLICE_NAME) signoff-$(TOP_NAME) flat-timing
+.PHONY: $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage)))
+.PHONY: $(SLICE_NAME)-abstract
 
 all: flow
 
-flow: place
+# the flow that CI runs: both levels through detailed routing
+flow: route
 synth: $(SLICE_NAME)-synth $(TOP_NAME)-synth
 floorplan: $(SLICE_NAME)-floorplan $(TOP_NAME)-floorplan
 place: $(SLICE_NAME)-place $(TOP_NAME)-place
+cts: $(SLICE_NAME)-cts $(TOP_NAME)-cts
+grt: $(SLICE_NAME)-grt $(TOP_NAME)-grt
+route: $(SLICE_NAME)-route $(TOP_NAME)-route
+finish: $(SLICE_NAME)-finish $(TOP_NAME)-finish
 abstract: $(SLICE_NAME)-abstract
 
 # a stage runs again when the content of its inputs changes, not their dates: each key file holds the
@@ -103,21 +112,74 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.key
 $(1)-place: $(BUILD)/$(1)/place.done
 endef
 
+# clock tree, with hold repair at both corners
+define cts_stage
+$(eval $(call content_key,$(BUILD)/$(1)/cts.key,$(BUILD)/$(1)/results/3_place.odb $(2),,$(BUILD)/$(1)/place.done))
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.key
+	$(call layout_flow,$(1),do-cts)
+	touch $$@
+$(1)-cts: $(BUILD)/$(1)/cts.done
+endef
+
+# global route, with repair on its wires
+define grt_stage
+$(eval $(call content_key,$(BUILD)/$(1)/grt.key,$(BUILD)/$(1)/results/4_cts.odb $(2),,$(BUILD)/$(1)/cts.done))
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.key
+	$(call layout_flow,$(1),do-grt)
+	touch $$@
+$(1)-grt: $(BUILD)/$(1)/grt.done
+endef
+
+# detailed route and filler cells
+define route_stage
+$(eval $(call content_key,$(BUILD)/$(1)/route.key,$(BUILD)/$(1)/results/5_1_grt.odb $(2),,$(BUILD)/$(1)/grt.done))
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.key
+	$(call layout_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $$@
+$(1)-route: $(BUILD)/$(1)/route.done
+endef
+
+# final database, netlist and SPEF, then the DEF and GDS that sign-off reads
+define finish_stage
+$(eval $(call content_key,$(BUILD)/$(1)/finish.key,$(BUILD)/$(1)/results/5_route.odb $(2) $(3),,$(BUILD)/$(1)/route.done $(4)))
+$(BUILD)/$(1)/finish.done: $(BUILD)/$(1)/finish.key
+	$(call layout_flow,$(1),do-finish)
+	$(call layout_flow,$(1),do-gds)
+	$(call write_defs,$(1),6_final)
+	cp $(BUILD)/$(1)/results/6_final.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/results/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/final.v
+	touch $$@
+$(1)-finish: $(BUILD)/$(1)/finish.done
+endef
+
 SLICE_VIEWS := $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef \
 	$(foreach corner,slow typical fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_$(corner).lib)
 
 $(eval $(call floorplan_stage,$(SLICE_NAME),$(call floorplan_scripts,$(SLICE_NAME))))
 $(eval $(call place_stage,$(SLICE_NAME),$(call place_scripts,$(SLICE_NAME))))
+$(eval $(call cts_stage,$(SLICE_NAME),$(call cts_scripts,$(SLICE_NAME))))
+$(eval $(call grt_stage,$(SLICE_NAME),$(call route_scripts,$(SLICE_NAME))))
+$(eval $(call route_stage,$(SLICE_NAME),$(call route_scripts,$(SLICE_NAME))))
+$(eval $(call finish_stage,$(SLICE_NAME),$(call finish_scripts,$(SLICE_NAME))))
 $(eval $(call floorplan_stage,$(TOP_NAME),$(call floorplan_scripts,$(TOP_NAME)),$(SLICE_VIEWS),$(BUILD)/$(SLICE_NAME)/abstract.done))
 $(eval $(call place_stage,$(TOP_NAME),$(call place_scripts,$(TOP_NAME))))
+$(eval $(call cts_stage,$(TOP_NAME),$(call cts_scripts,$(TOP_NAME))))
+$(eval $(call grt_stage,$(TOP_NAME),$(call route_scripts,$(TOP_NAME))))
+$(eval $(call route_stage,$(TOP_NAME),$(call route_scripts,$(TOP_NAME))))
+$(eval $(call finish_stage,$(TOP_NAME),$(call finish_scripts,$(TOP_NAME)),$(BUILD)/$(SLICE_NAME)/final.gds,$(BUILD)/$(SLICE_NAME)/finish.done))
 
-# slice views for the top
+# slice views for the top, from the routed slice with extracted wires; SLICE_VIEW_STAGE=placed
+# writes them from the placement instead, so that the top can start before the slice is routed
 # each corner's timing model is written in a session of its own, or the fast model takes the slow
 # clock-to-output
-$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/3_place.odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl constraints/$(SLICE_NAME).func.sdc,,$(BUILD)/$(SLICE_NAME)/place.done))
+SLICE_VIEW_STAGE ?= routed
+slice_view_source = $(if $(filter placed,$(SLICE_VIEW_STAGE)),3_place,6_final)
+slice_view_done = $(if $(filter placed,$(SLICE_VIEW_STAGE)),place,finish)
+$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/$(slice_view_source).odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl constraints/$(SLICE_NAME).func.sdc,$(SLICE_VIEW_STAGE),$(BUILD)/$(SLICE_NAME)/$(slice_view_done).done))
 $(BUILD)/$(SLICE_NAME)/abstract.done: $(BUILD)/$(SLICE_NAME)/abstract.key
 	for corner in slow typical fast; do \
-	  $(call layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner) || exit 1; done
+	  $(call layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner VIEW_SOURCE=$(slice_view_source)) || exit 1; done
 	cp $(patsubst $(BUILD)/$(SLICE_NAME)/%,$(BUILD)/$(SLICE_NAME)/results/%,$(SLICE_VIEWS)) $(BUILD)/$(SLICE_NAME)/
 	touch $@
 $(SLICE_NAME)-abstract: $(BUILD)/$(SLICE_NAME)/abstract.done
@@ -139,10 +201,25 @@ images: place
 	  IMAGE_DEF=$(BUILD)/$(TOP_NAME)/results/3_place.def IMAGE_PNG=$(BUILD)/$(TOP_NAME)/reports/3_place.png \
 	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/$(TOP_NAME)/logs/image.log 2>&1
 
-# later stages of the layout flow
-cts route finish: place
-	$(call layout_flow,$(SLICE_NAME),do-$@)
-	$(call layout_flow,$(TOP_NAME),do-$@)
+# sign-off of every level from a clean build, then flat timing across the hierarchy and the
+# floorplan checks
+SIGNOFF ?= signoff
+signoff-$(SLICE_NAME): $(SLICE_NAME)-finish
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml
+signoff-$(TOP_NAME): $(TOP_NAME)-finish signoff-$(SLICE_NAME)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml
+flat-timing:
+	$(call layout_script,scripts/flat_timing.tcl)
+signoff: clean
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	$(MAKE) --no-print-directory signoff-$(SLICE_NAME) || status=1; \
+	$(MAKE) --no-print-directory signoff-$(TOP_NAME) || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/$(SLICE_NAME) $(BUILD)/$(TOP_NAME)
+
+include ci.mk

@@ -1,0 +1,64 @@
+# checks run on every landing: the README's test command is `make ci`
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top \
+	ci-equivalence-slice ci-equivalence-top ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), last lines of $(CI_OUT)/$$step.log:"; \
+	    tail -25 $(CI_OUT)/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# function: bench, mutants and the lock, on the RTL of each level
+ci-function-slice:
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$(SLICE_NAME)-function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$(TOP_NAME)-function
+
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# the layout flow at full size, as far as each level goes
+ci-flow:
+	$(MAKE) --no-print-directory flow
+
+# constraints and taps on each level's placed design
+ci-early-slice:
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml --early $(BUILD)/$(SLICE_NAME)/results/3_place.def --out $(CI_OUT)/$(SLICE_NAME)-early
+
+ci-early-top:
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml --early $(BUILD)/$(TOP_NAME)/results/3_place.def --out $(CI_OUT)/$(TOP_NAME)-early
+
+# the last netlist of the flow against the RTL
+ci-equivalence-slice ci-equivalence-top: ci-equivalence-%:
+	@mkdir -p $(CI_OUT)/$*
+	printf '%s\n' $(if $(filter slice,$*),$(SLICE_RTL),$(TOP_RTL)) > $(CI_OUT)/$*/rtl.f
+	LAYOUT_ODB=$(CI_LAST_ODB_$*) LAYOUT_NETLIST=$(CI_OUT)/$*/last.v $(call layout_script,flow/common/write_netlist.tcl)
+	$(call prove_equal,$(CI_TOP_$*),$(CI_OUT)/$*/rtl.f,$(CI_OUT)/$*/last.v,$(CI_OUT)/$*/equivalence,$(CI_MEMORIES_$*),$(CI_CLOCKS_$*),$(CI_BOXES_$*))
+
+CI_TOP_slice := $(SLICE_NAME)
+CI_TOP_top := $(TOP_NAME)
+CI_LAST_ODB_slice ?= $(BUILD)/$(SLICE_NAME)/results/3_place.odb
+CI_LAST_ODB_top ?= $(BUILD)/$(TOP_NAME)/results/3_place.odb
+CI_MEMORIES_slice := fakeram_256x128 fakeram7_256x32
+CI_MEMORIES_top := fakeram_256x64 fakeregfile_64x64
+CI_CLOCKS_slice := 'clk'
+CI_CLOCKS_top := 'clk', 'reg_clk'
+CI_BOXES_slice :=
+CI_BOXES_top := $(SLICE_NAME)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
