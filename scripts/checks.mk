@@ -1,0 +1,132 @@
+include $(TOOLS_DIR)/checks.mk
+
+CHECK_THREADS ?= 4
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(CHECKS)/cells.v
+MACRO_MODELS := $(wildcard tb/macros/*.v)
+LAYOUT_STAGES := 3_place 4_cts 5_route 6_final
+SYNTH_NETLISTS := $(BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v $(BUILD)/$(SLICE_NAME)/synth/$(SLICE_NAME).v
+SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
+TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
+
+.PHONY: checks check-scan check-reset check-macro-reset check-metrics checks-selftest
+
+# every check runs, and the target fails if one of them does
+checks:
+	@status=0; \
+	for check in check-scan check-reset check-macro-reset check-metrics; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+# the last database that the flow saved for a level
+latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/results/$(stage).odb)))))
+latest_layout = $(BUILD)/$(1)/results/$(call latest_stage,$(1)).odb
+layouts_exist = $(and $(call latest_stage,$(SLICE_NAME)),$(call latest_stage,$(TOP_NAME)))
+
+# $(call layout_netlist,LEVEL): a netlist written from the last database
+define layout_netlist
+	@mkdir -p $(CHECKS)/$(1)
+	@test -n "$(call latest_stage,$(1))" || { echo "FAIL $(1): no layout database in $(BUILD)/$(1)/results"; exit 1; }
+	LAYOUT_ODB=$(call latest_layout,$(1)) LAYOUT_NETLIST=$(CHECKS)/$(1)/layout.v \
+	  $(call layout_script,flow/common/write_netlist.tcl) > $(CHECKS)/$(1)/layout_netlist.log 2>&1
+endef
+
+# $(call layout_def,LEVEL): the DEF of the last database, written here where the flow wrote none
+layout_def = $(firstword $(wildcard $(BUILD)/$(1)/results/$(call latest_stage,$(1)).def) $(CHECKS)/$(1)/$(call latest_stage,$(1)).def)
+define write_layout_def
+	@mkdir -p $(CHECKS)/$(1)
+	@test -n "$(call latest_stage,$(1))" || { echo "FAIL $(1): no layout database in $(BUILD)/$(1)/results"; exit 1; }
+	test -f $(call layout_def,$(1)) || LAYOUT_ODB=$(call latest_layout,$(1)) LAYOUT_DEF=$(call layout_def,$(1)) \
+	  $(call layout_script,flow/common/write_def.tcl) > $(CHECKS)/$(1)/layout_def.log 2>&1
+endef
+
+# $(call clock_tree,LEVEL,LIBERTY): insertion and skew, with its result lines shown
+clock_tree = CLOCK_LEVEL=$(1) CLOCK_LAYOUT=$(call latest_layout,$(1)) CLOCK_LIBS="$(2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout_script,scripts/clock_tree.tcl) > $(CHECKS)/$(1)/clock_tree.log 2>&1 || status=1; \
+	grep -E '^(  |PASS|FAIL)' $(CHECKS)/$(1)/clock_tree.log
+
+# scan shift through every chain of the stitched netlists, the top with the slices' netlists
+SCAN_ARGUMENTS = --cells $(SLOW_CELL_LIBS) --models $(CELL_MODELS) $(MACRO_MODELS) --simulate '$(simulate_command)'
+check-scan: $(CELL_MODELS)
+	$(call layout_netlist,$(SLICE_NAME))
+	$(call layout_netlist,$(TOP_NAME))
+	@status=0; \
+	$(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(CHECKS)/$(SLICE_NAME)/layout.v \
+	  --work $(CHECKS)/$(SLICE_NAME)/scan $(SCAN_ARGUMENTS) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --top $(TOP_NAME) --netlist $(CHECKS)/$(TOP_NAME)/layout.v \
+	  --blocks $(CHECKS)/$(SLICE_NAME)/layout.v --work $(CHECKS)/$(TOP_NAME)/scan $(SCAN_ARGUMENTS) || status=1; \
+	exit $$status
+
+# control outputs after reset: the RTL, the synthesized netlists, and the layout netlists once both
+# levels have a database
+check-reset: $(CELL_MODELS)
+	$(if $(layouts_exist),$(call layout_netlist,$(SLICE_NAME)))
+	$(if $(layouts_exist),$(call layout_netlist,$(TOP_NAME)))
+	@status=0; \
+	$(PYTHON) scripts/reset_check.py --label "$(TOP_NAME) RTL" --files $(CELL_MODELS) $(MACRO_MODELS) $(TOP_RTL) \
+	  --work $(CHECKS)/reset/rtl --simulate '$(simulate_command)' || status=1; \
+	if [ -f $(word 1,$(SYNTH_NETLISTS)) ] && [ -f $(word 2,$(SYNTH_NETLISTS)) ]; then \
+	  $(PYTHON) scripts/reset_check.py --label "$(TOP_NAME) synthesized netlist" --files $(CELL_MODELS) $(MACRO_MODELS) \
+	    $(SYNTH_NETLISTS) --work $(CHECKS)/reset/synth --simulate '$(simulate_command)' || status=1; \
+	else echo "FAIL reset check $(TOP_NAME): no synthesized netlist of both levels"; status=1; fi; \
+	if [ -n "$(layouts_exist)" ]; then \
+	  $(PYTHON) scripts/reset_check.py \
+	    --label "$(TOP_NAME) $(call latest_stage,$(TOP_NAME)) with $(SLICE_NAME) $(call latest_stage,$(SLICE_NAME))" \
+	    --files $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS)/$(TOP_NAME)/layout.v $(CHECKS)/$(SLICE_NAME)/layout.v \
+	    --work $(CHECKS)/reset/layout --simulate '$(simulate_command)' || status=1; \
+	else echo "reset check $(TOP_NAME): no layout database of both levels yet"; fi; \
+	exit $$status
+
+# no reset in the combinational fan-in of a macro input, on each synthesized netlist
+check-macro-reset:
+	@status=0; \
+	$(PYTHON) scripts/macro_reset_fanin.py --netlist $(BUILD)/$(SLICE_NAME)/synth/$(SLICE_NAME).v --top $(SLICE_NAME) \
+	  --cells $(SLOW_CELL_LIBS) --blocks $(SLICE_MEMORY_LIBS) || status=1; \
+	$(PYTHON) scripts/macro_reset_fanin.py --netlist $(BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v --top $(TOP_NAME) \
+	  --cells $(SLOW_CELL_LIBS) --blocks $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib || status=1; \
+	exit $$status
+
+# SLVT share, channels and signal layers from each level's last DEF, clock trees from its database
+check-metrics:
+	$(call write_layout_def,$(SLICE_NAME))
+	$(call write_layout_def,$(TOP_NAME))
+	@status=0; \
+	$(PYTHON) scripts/design_metrics.py --level $(SLICE_NAME) --def $(call layout_def,$(SLICE_NAME)) \
+	  --limits signoff/$(SLICE_NAME).limits.toml || status=1; \
+	$(PYTHON) scripts/design_metrics.py --level $(TOP_NAME) --def $(call layout_def,$(TOP_NAME)) \
+	  --limits signoff/$(TOP_NAME).limits.toml --slice-lef $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef || status=1; \
+	$(call clock_tree,$(SLICE_NAME),$(SLICE_TIMING_LIBS)); \
+	$(call clock_tree,$(TOP_NAME),$(TOP_TIMING_LIBS)); \
+	exit $$status
+
+# each check on its bad input, which it must refuse
+SELFTEST := $(CHECKS)/selftest
+# $(call expect_failure,COMMAND,NAME,REASON): the bad input must end in the check's own FAIL line with
+# the reason planted in it, not in a crash
+expect_failure = if $(1) > $(SELFTEST)/$(2).log 2>&1 || ! grep -q '^FAIL .*$(3)' $(SELFTEST)/$(2).log; then \
+	echo "FAIL selftest $(2): did not refuse its bad input"; tail -5 $(SELFTEST)/$(2).log; status=1; \
+	else grep -E '^(FAIL|  )' $(SELFTEST)/$(2).log | sed 's/^/    /'; echo "selftest $(2): refused its bad input"; fi
+
+$(SELFTEST)/clock/4_cts.odb: tests/cases/clock_tree_bad.tcl tests/cases/clock_tree_bad.sdc
+	@mkdir -p $(@D)
+	CLOCK_LAYOUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,tests/cases/clock_tree_bad.tcl) > $(@D)/case.log 2>&1
+	cp tests/cases/clock_tree_bad.sdc $(@D)/4_cts.sdc
+
+checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
+	@status=0; \
+	$(call expect_failure,$(PYTHON) scripts/scan_shift.py --top scan_shift_bad --netlist tests/cases/scan_shift_bad.v \
+	  --work $(SELFTEST)/scan $(SCAN_ARGUMENTS),scan_shift,1 of 2 chains); \
+	$(call expect_failure,$(PYTHON) scripts/reset_check.py --label reset_check_bad --files tests/cases/reset_check_bad.sv \
+	  --work $(SELFTEST)/reset --simulate '$(simulate_command)',reset_check,samples of); \
+	$(call expect_failure,$(PYTHON) scripts/macro_reset_fanin.py --netlist tests/cases/macro_reset_bad.v --top macro_reset_bad \
+	  --cells $(SLOW_CELL_LIBS) --blocks $(TOP_MEMORY_LIBS),macro_reset_fanin,1 of 74 input pins); \
+	$(call expect_failure,$(PYTHON) scripts/design_metrics.py --level design_metrics_bad --def tests/cases/design_metrics_bad.def \
+	  --limits signoff/$(TOP_NAME).limits.toml --slice-lef tests/cases/design_metrics_slice.lef,design_metrics,3 misses); \
+	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
+	exit $$status
