@@ -55,10 +55,40 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
-  "macros": [],
+  "bench": {
+    "top": "daroca_eps_tb",
+    "files": [
+      "tb/model/eps_model_pkg.sv",
+      "tb/model/eps_model_slice.sv",
+      "tb/model/eps_model.sv",
+      "tb/daroca_eps_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=commit_bound",
+      "+test=commit_accept",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=long_list",
+      "+test=long_walks",
+      "+test=regport",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/model/eps_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "eps_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/daroca_eps/config.mk",
@@ -66,7 +96,10 @@
       "constraints/daroca_eps.func.sdc"
     ]
   },
-  "goal": null,
+  "goal": {
+    "figure": "bench_entries_per_cycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

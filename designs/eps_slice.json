@@ -27,10 +27,54 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
-  "macros": [],
+  "bench": {
+    "top": "daroca_eps_tb",
+    "files": [
+      "rtl/common/eps_sync.sv",
+      "rtl/common/eps_reset_sync.sv",
+      "rtl/common/eps_sram_256x64.sv",
+      "rtl/common/eps_regfile_64x64.sv",
+      "rtl/top/eps_commit.sv",
+      "rtl/top/eps_core_reset.sv",
+      "rtl/top/eps_desc_buffer.sv",
+      "rtl/top/eps_dispatch.sv",
+      "rtl/top/eps_gated_register.sv",
+      "rtl/top/eps_nexthop.sv",
+      "rtl/top/eps_output.sv",
+      "rtl/top/eps_regport.sv",
+      "rtl/top/eps_reorder.sv",
+      "rtl/top/eps_round_robin.sv",
+      "rtl/top/eps_write_arbiter.sv",
+      "rtl/top/daroca_eps.sv",
+      "tb/model/eps_model_pkg.sv",
+      "tb/model/eps_model_slice.sv",
+      "tb/model/eps_model.sv",
+      "tb/daroca_eps_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=commit_bound",
+      "+test=commit_accept",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=long_list",
+      "+test=long_walks",
+      "+test=regport",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/model/eps_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/eps_slice/config.mk",

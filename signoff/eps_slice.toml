@@ -22,6 +22,14 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
