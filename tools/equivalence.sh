@@ -22,7 +22,10 @@ for memory in ${EQUIVALENCE_MEMORIES}; do
 done
 
 netlist=$(realpath "$netlist")
-rtl_list=$(realpath "$rtl_list")
+rtl_files=()
+while read -r file; do
+  [[ -n $file ]] && rtl_files+=("$(realpath "$file")")
+done < "$rtl_list"
 rm -rf "$work"
 mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
@@ -37,13 +40,23 @@ for box in "${boxes[@]}"; do
   box_args+=(--blackbox "$box")
 done
 gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
-  -o in/ref.v --findings in/findings.txt $(cat "$rtl_list") > ref.log 2>&1
+  -o in/ref.v --findings in/findings.txt "${rtl_files[@]}" > ref.log 2>&1
 
-# the netlist's copy keeps scan_out as an inner wire
-python3 - "$netlist" in/net.v "$top" <<'PY'
+# the netlist's copy keeps scan_out as an inner wire, and box pins named in EQUIVALENCE_REWIRE
+# (INSTANCE.PIN[BIT]=NET) take the RTL's nets again, where stitching drives them from new flops
+python3 - "$netlist" in/net.v "$top" "${EQUIVALENCE_REWIRE:-}" <<'PY'
 import re, sys
-source, target, top = sys.argv[1:4]
+source, target, top, rewire = sys.argv[1:5]
 text = open(source).read()
+for item in rewire.split():
+    pin_ref, net = item.split("=")
+    instance, pin = pin_ref.split(".", 1)
+    name, bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin).groups()
+    start = re.search(r"\b" + re.escape(instance) + r"\s*\(", text).end()
+    match = re.compile(r"\." + name + r"\(\{([^}]*)\}\)").search(text, start)
+    bits = [b.strip() for b in match.group(1).split(",")]
+    bits[len(bits) - 1 - int(bit)] = net
+    text = text[:match.start(1)] + ",\n    ".join(bits) + text[match.end(1):]
 start = text.index(f"module {top}")
 end = text.index("endmodule", start)
 body = text[start:end]
