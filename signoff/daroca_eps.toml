@@ -37,10 +37,10 @@ name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the scan chains are stitched by location after the first global placement, and the slices' scan inputs, read only in shift, take the top's flip-flops in place of the scan_in ports"
 
 [[timing.port]]
 name = ["scan_*"]
@@ -49,6 +49,19 @@ input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "synthesis builds the slices' reset bypass as an OA222 mux with a consensus term, so rst_n has a structural path to the slice pins; with scan_mode at 0 it cannot change them, and the slices see only slice_rst_n_q"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regport*"]
+to = ["scan_out[16]"]
+reason = "scan_out[16] ends the reg_clk scan chain and carries no data outside a scan test, but the constraints time the scan ports against clk"
 
 [[crossing]]
 scheme = "reset"

@@ -41,5 +41,24 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_placed.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+export CLOCK_TRUNK_LAYERS = M6-M7
+
+# routing: a repair round on extracted wires where the estimates missed
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/eco.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
+export ADDITIONAL_GDS = $(SLICE_VIEWS_DIR)/final.gds
+export GDS_ALLOW_EMPTY = fake.*

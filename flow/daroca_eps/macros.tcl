@@ -21,12 +21,14 @@ foreach inst [macros_of eps_slice] {
 if {[dict size $slices] != 4} {
     error "expected four slices, found [dict size $slices]"
 }
+# the pitch is rounded down to the step, so that no channel grows past its 12 um
 lassign [macro_size [dict get $slices 0]] slice_width slice_height
-set row_width [expr {4 * $slice_width + 3 * $channel}]
+set pitch [snap_down [expr {$slice_width + $channel}] 0.432]
+set row_width [expr {3 * $pitch + $slice_width}]
 set y [expr {$top - $slice_height}]
+set first [snap_down [expr {($left + $right - $row_width) / 2.0}] 0.432]
 for {set index 0} {$index < 4} {incr index} {
-    set x [expr {($left + $right - $row_width) / 2.0 + $index * ($slice_width + $channel)}]
-    fix_macro [dict get $slices $index] [snap_down $x 0.432] $y R0
+    fix_macro [dict get $slices $index] [expr {$first + $index * $pitch}] $y R0
 }
 
 # reorder pairs above their output bytes

@@ -4,24 +4,27 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 carries signals, so it holds only the cuts of the stacks between M6 and M9
+# M7 carries signals, so its straps are narrow and stand under the M9 straps; a stack from M6 to M9
+# left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 and V8 cut pitches break the spacing rules
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: M6 supply pins to the M9 straps
+# slices: M6 supply pins to the M7 straps
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells eps_slice
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # memories: M4 supply bars to the M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}

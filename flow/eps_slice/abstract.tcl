@@ -2,24 +2,36 @@ set corner $::env(CORNERS)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source $::env(VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
 # the views are timed without port drivers: they name a slow library, and a driver on the clock port
 # would go into every arc of the model
-set source [open $::env(SDC_FILE)]
+set sdc [open $::env(SDC_FILE)]
 set views_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
 set copy [open $views_sdc w]
-foreach line [split [read $source] \n] {
+foreach line [split [read $sdc] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $copy $line
     }
 }
-close $source
+close $sdc
 close $copy
-read_sdc $views_sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "3_place"} {
+    read_sdc $views_sdc
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_sdc $views_sdc
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/views_$corner.spef
+    write_spef $spef
+    read_spef $spef
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name eps_slice_$corner -cell_name eps_slice $::env(RESULTS_DIR)/eps_slice_$corner.lib
 if {$corner eq "slow"} {

@@ -43,5 +43,15 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_placed.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1

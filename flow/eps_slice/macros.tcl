@@ -7,6 +7,10 @@ set channel 23.0
 set grid_x 0.216
 set grid_y 0.048
 
+# the control macro has pins on its lower edge, whose wires broke M4 spacing to the macro below when
+# the two abutted
+set stack_gap 0.48
+
 set banks [dict create]
 foreach inst [macros_of {fakeram_256x128 fakeram7_256x32}] {
     if {![regexp {bank[^0-9]{0,3}([0-3])} [$inst getName] -> bank]} {
@@ -43,8 +47,8 @@ dict for {bank roles} $banks {
     set orient [expr {$west ? "MY" : "R0"}]
     set control_x [expr {$west ? $x : $x + $data_width - $control_width}]
     set y_high [snap_down [expr {$top - $data_height}] $grid_y]
-    set y_control [snap_down [expr {$y_high - $control_height}] $grid_y]
-    set y_low [snap_down [expr {$y_control - $data_height}] $grid_y]
+    set y_control [snap_down [expr {$y_high - $stack_gap - $control_height}] $grid_y]
+    set y_low [snap_down [expr {$y_control - $stack_gap - $data_height}] $grid_y]
     fix_macro [dict get $roles data_hi] $x $y_high $orient
     fix_macro [dict get $roles control] $control_x $y_control $orient
     fix_macro [dict get $roles data_lo] $x $y_low $orient

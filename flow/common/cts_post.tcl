@@ -1,0 +1,125 @@
+source $::env(COMMON_DIR)/floorplan_util.tcl
+
+# each memory clock pin gets a buffer of its own, a copy of the leaf driver nearest the pin, fed from
+# that driver's input; the memory is then clocked with the registers around it and with a sharp edge
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list [list $root 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[is_flop $inst] || [string match ICG* $name]} {
+                incr registers
+            } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
+                set flip [expr {[string match *INV* $name] ? !$inverted : $inverted}]
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] $flip]
+                    }
+                }
+            }
+        }
+        if {$registers && !$inverted} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach entry $::memory_clocks {
+    lassign $entry inst_name pin net_name
+    set net [$block findNet $net_name]
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_nets $net]
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set best NULL
+    set best_distance 1e18
+    foreach leaf [dict get $leaves $net_name] {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL" || [is_flop [$driver getInst]]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$d < $best_distance} {
+            set best $driver
+            set best_distance $d
+        }
+    }
+    if {$best eq "NULL"} {
+        $iterm connect $net
+        continue
+    }
+    set leaf_driver [$best getInst]
+    set feed NULL
+    foreach input [$leaf_driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set feed [$input getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $inst_name _]_$pin"]
+    set core [$block getCoreArea]
+    set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [[$leaf_driver getMaster] getWidth])}]
+    set by [expr {min(max($y, [$core yMin]), [$core yMax] - [[$leaf_driver getMaster] getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $clock_net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $clock_net
+        }
+    }
+    $iterm connect $clock_net
+}
+puts "clock tree: [llength $::memory_clocks] memory clock pins on buffers of the register tree"
+global_connect
+detailed_placement
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free in the layout from here on, so that its net gets a buffer tree and hold into
+# the scan enables is repaired along with the rest; its setup is timed in the mode shift alone
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# the trunk keeps to the top layers, through the router's own hook
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(CLOCK_TRUNK_TCL)]} {
+    source $::env(CLOCK_TRUNK_TCL)
+}
+
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,27 @@
+source $::env(COMMON_DIR)/scan_stitch.tcl
+
+set block [ord::get_db_block]
+set flops [scan_flops]
+
+# eight sectors fanned out from the scan pins at the south edge
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        lappend pins [bterm_point $bterm]
+    }
+}
+set origin [list [expr {[::tcl::mathop::+ {*}[lmap p $pins {lindex $p 0}]] / [llength $pins]}] \
+    [microns [[$block getCoreArea] yMin]]]
+set chains [sector_chains $flops $origin {0 1} 8 10]
+
+set stitched 0
+for {set index 0} {$index < 8} {incr index} {
+    set chain [keep_synchronizers [lindex $chains $index]]
+    set last [link_chain [chain_input "scan_in\[$index\]"] $chain]
+    chain_output "scan_out\[$index\]" $last
+    chain_report "scan_out\[$index\]" $chain
+    incr stitched [llength $chain]
+}
+if {$stitched != [llength $flops]} {
+    error "stitched $stitched of [llength $flops] scan flip-flops"
+}

@@ -1,0 +1,91 @@
+# setup and hold across the hierarchy: the top's netlist with the slice's netlist in place of its
+# model, each level with its own extracted wires from sign-off; one session for each mode and corner,
+# because several corners in one session mix their clock latencies
+
+set script [file normalize [info script]]
+set project [file dirname [file dirname $script]]
+set top daroca_eps
+set slice eps_slice
+set instances {u_slice0 u_slice1 u_slice2 u_slice3}
+set modes {func shift}
+set corners {SS FF}
+
+if {![info exists ::env(FLAT_MODE)]} {
+    set failed 0
+    foreach mode $modes {
+        foreach corner $corners {
+            set ::env(FLAT_MODE) $mode
+            set ::env(FLAT_CORNER) $corner
+            if {[catch {exec [info nameofexecutable] -exit -no_init -threads 8 $script 2>@1} output]} {
+                set failed 1
+            }
+            foreach line [split $output \n] {
+                if {[string match "flat *" $line]} {
+                    puts $line
+                }
+            }
+        }
+    }
+    if {$failed} {
+        puts "flat timing: FAIL"
+        exit 1
+    }
+    puts "flat timing: PASS"
+    exit 0
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set platform /opt/orfs/flow/platforms/asap7
+set signoff_dir $project/build/signoff
+
+# libraries of the corner
+foreach flavor {LVT RVT SLVT} {
+    foreach kind {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${flavor}_${corner}_nldm_*.lib*] 0]
+    }
+}
+foreach memory {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$memory.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach memory {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$memory.lef
+}
+
+# netlists as sign-off read them, the slice first so that the top links to its gates
+read_verilog $signoff_dir/$slice/layout/final.v
+read_verilog $signoff_dir/$top/layout/final.v
+link_design -hier $top
+
+read_spef $signoff_dir/$top/parasitics/$corner.spef
+foreach instance $instances {
+    read_spef -path $instance $signoff_dir/$slice/parasitics/$corner.spef
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $project/constraints/$top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# the slice's memories carry the same typical-only derates as in its own constraints
+set slice_memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $slice_memories
+set_timing_derate -late -cell_delay 1.10 $slice_memories
+set_timing_derate -late -cell_check 1.10 $slice_memories
+
+set setup [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+puts [format "flat %-5s %-4s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f" $mode $corner $setup $tns $hold]
+report_checks -path_delay max -slack_max 0 -group_path_count 50 -format end -digits 1
+report_checks -path_delay min -slack_max 0 -group_path_count 50 -format end -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+if {$setup < 0 || $hold < 0} {
+    exit 1
+}
