@@ -37,7 +37,13 @@ if {![info exists ::env(FLAT_MODE)]} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set platform /opt/orfs/flow/platforms/asap7
-set signoff_dir $project/build/signoff
+# each level's last sign-off run, unless another run's folder is given
+set runs [dict create $top $project/build/signoff/$top $slice $project/build/signoff/$slice]
+foreach level [list $top $slice] {
+    if {[info exists ::env(FLAT_RUN_$level)]} {
+        dict set runs $level $::env(FLAT_RUN_$level)
+    }
+}
 
 # libraries of the corner
 foreach flavor {LVT RVT SLVT} {
@@ -58,13 +64,13 @@ foreach memory {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
 }
 
 # netlists as sign-off read them, the slice first so that the top links to its gates
-read_verilog $signoff_dir/$slice/layout/final.v
-read_verilog $signoff_dir/$top/layout/final.v
+read_verilog [dict get $runs $slice]/layout/final.v
+read_verilog [dict get $runs $top]/layout/final.v
 link_design -hier $top
 
-read_spef $signoff_dir/$top/parasitics/$corner.spef
+read_spef [dict get $runs $top]/parasitics/$corner.spef
 foreach instance $instances {
-    read_spef -path $instance $signoff_dir/$slice/parasitics/$corner.spef
+    read_spef -path $instance [dict get $runs $slice]/parasitics/$corner.spef
 }
 
 set ::clock_tree_built 1

@@ -15,9 +15,12 @@ set_propagated_clock [all_clocks]
 lassign [extracted_timing] setup hold
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
+# sign-off's extraction read the top's worst path 7 ps slower than this one, so the round aims that
+# much above zero
+set margin $::env(ECO_SETUP_MARGIN)
+if {$setup < $margin || $hold < 0} {
     global_route -start_incremental
-    repair_timing_helper
+    repair_timing_helper -setup_margin $margin
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$::all_args

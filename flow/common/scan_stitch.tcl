@@ -207,7 +207,13 @@ proc chain_output {port last_net} {
     set gate [scan_buffer [plain_name "${port}_gate"] [bterm_point $bterm] $::scan_output_master]
     [$gate findITerm A] connect $last_net
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$gate findITerm Y] connect $net
+    set gated_net [odb::dbNet_create $block [plain_name "${port}_gated"]]
+    [$gate findITerm Y] connect $gated_net
+
+    # sign-off wants a buffer, not logic, at each port that switches
+    set buffer [scan_buffer [plain_name "${port}_buffer"] [bterm_point $bterm]]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
 }
 
 # QN of each flip-flop into SI of the next; returns the last QN net

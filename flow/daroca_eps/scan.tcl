@@ -94,7 +94,16 @@ for {set chain_index 0} {$chain_index < 16} {incr chain_index} {
     set gate [scan_buffer "scan_out_${chain_index}_gate" $gate_point $::scan_output_master]
     [$gate findITerm A] connect $last
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$gate findITerm Y] connect $port_net
+    if {[llength [$port_net getBTerms]]} {
+        # sign-off wants a buffer, not logic, at each port that switches
+        set gated_net [odb::dbNet_create $block "scan_out_${chain_index}_gated"]
+        [$gate findITerm Y] connect $gated_net
+        set buffer [scan_buffer "scan_out_${chain_index}_buffer" [bterm_point [lindex [$port_net getBTerms] 0]]]
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        [$gate findITerm Y] connect $port_net
+    }
     chain_report "scan_out\[$chain_index\]" [concat $before $after]
     puts [format "  enters [$slice getName] after %d top flip-flops, %.0f um from its pins" \
         [llength $before] [distance [centre [lindex $before end]] $entry]]

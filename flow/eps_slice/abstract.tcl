@@ -6,12 +6,14 @@ set source $::env(VIEW_SOURCE)
 read_db $::env(RESULTS_DIR)/$source.odb
 
 # the views are timed without port drivers: they name a slow library, and a driver on the clock port
-# would go into every arc of the model
+# would go into every arc of the model; they also keep the test inputs free, so that the scan paths
+# through scan_mode's gate on each scan_out stay in the model, and the top's own case analysis holds
+# them in each of its modes
 set sdc [open $::env(SDC_FILE)]
 set views_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
 set copy [open $views_sdc w]
 foreach line [split [read $sdc] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_case_analysis* $line]} {
         puts $copy $line
     }
 }

@@ -55,3 +55,7 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# routing: a repair round on extracted wires where the estimates missed
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 10
