@@ -267,3 +267,26 @@ ECO provisions
 --------------
 
 The ECO revision uses control word bit 20 as a conditional flag and bits 24:21 as a payload-type mask. An entry whose flag is set, and whose mask bit selected by the packet's payload type is set, adds zero bytes, and its next pointer is still followed. The length is forced to zero in stage 2, where the control word is selected into the thread context, so the decode stage still starts from a plain register and the place stage reads the same field. The payload type travels in the thread context from the base revision on. The change is about 20 flops for bits 24:20 in the per-bank control registers and a small mux, and the placement leaves room for new cells near the stage 2 selection.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision that adds this section. Later RTL changes need a reason from a report, a review or a failing test, and the ECO revision changes it only as a patch applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cell area (run r02)
+     - Routed cell area (runs r05 and r06)
+     - Core outline
+   * - ``eps_slice``
+     - 4,650 um2
+     - 5,462 um2
+     - 126.144 x 241.92 um (die 128.304 x 244.08 um)
+   * - ``daroca_eps``
+     - 4,038 um2
+     - 4,327 um2
+     - 693.792 x 345.6 um (die 696 x 348 um)
+
+The slice's outline is the one that 56% utilization gives at the planned height: 12,640 um2 of macros and the synthesized cells at the size of their scan flip-flops, over 0.56, divided by 241.92 um and rounded up to the 0.432 um step. Its planned cell count is corrected from 62,000 to the measured 21,780 synthesized cells, by the sizing rule, with the window at 128 bytes.

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at SS with 5% OCV, from the flow's own timer unless the run is a sign-off run. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Global-route overflow
+     - DRC
+     - Cell area (um2)
+   * - ``r01``
+     - both
+     - synthesis
+     - met in the synthesis estimate
+     - 0
+     - not timed
+     - none
+     - none
+     - 3,770 and 2,070
+   * - ``r02``
+     - slice
+     - detailed placement
+     - +64.8
+     - 0
+     - not timed
+     - 32 edges over adjusted capacity, none over real capacity
+     - none
+     - 4,650
+   * - ``r02``
+     - top
+     - detailed placement
+     - +88.9
+     - 0
+     - not timed
+     - 1,195 edges over adjusted capacity, none over real capacity
+     - none
+     - 4,038
+   * - ``r03``
+     - slice
+     - GDS
+     - +7.0, then +27.1 after the fixes (after the tree)
+     - 0
+     - +8.4, then +15.0 (after the tree, 15 ps margin)
+     - 0
+     - 4 router violations, then 0
+     - not recorded
+   * - ``r04``
+     - top
+     - GDS
+     - -137.5, then +30.5 (global route)
+     - -28,369.6, then 0
+     - +15.0
+     - 0
+     - 0 router violations
+     - not recorded
+   * - ``r05``
+     - slice
+     - whole sign-off
+     - +17.8, then +19.0 (func SS)
+     - 0
+     - -58.2 (shift SS), then +6.7 (func FF)
+     - 0
+     - 0 (65 of 325 windows)
+     - 5,462
+   * - ``r06``
+     - both, flat
+     - flat timing on routed views
+     - -16.9, then +60.6 (func SS)
+     - -26.7, then 0
+     - -9.0, then +7.2 (func FF)
+     - 0
+     - none
+     - 5,462 and 4,327
+   * - ``r07``
+     - top
+     - whole sign-off
+     - +66.4 (func SS)
+     - 0
+     - +12.0 (func FF)
+     - 0
+     - 8,828 (M7 width 582, V6 spacing 8,246)
+     - 4,327
+
+
+``r07`` is recorded in ``signoff.csv`` and, with its failing lines, in the pending list (``signoff/pending``). Its function checks could not run, because the design description named no bench when it started. The bench itself passes at both levels' configurations with coverage and mutants, in the runs that CI makes.
