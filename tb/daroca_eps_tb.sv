@@ -935,6 +935,13 @@ module daroca_eps_tb;
     return model.g_slice[0].u_slice.write_valid && model.g_slice[0].u_slice.write_age >= 8'(age);
   endfunction
 
+  function automatic bit data_ahead();
+    return model.g_slice[0].u_slice.write_valid && model.g_slice[0].u_slice.write_data_done && !model.g_slice[0].u_slice.write_control_done
+        || model.g_slice[1].u_slice.write_valid && model.g_slice[1].u_slice.write_data_done && !model.g_slice[1].u_slice.write_control_done
+        || model.g_slice[2].u_slice.write_valid && model.g_slice[2].u_slice.write_data_done && !model.g_slice[2].u_slice.write_control_done
+        || model.g_slice[3].u_slice.write_valid && model.g_slice[3].u_slice.write_data_done && !model.g_slice[3].u_slice.write_control_done;
+  endfunction
+
   task automatic wait_write_held(int age);
     int waited;
     waited = 0;
@@ -1044,6 +1051,8 @@ module daroca_eps_tb;
     int earlier;
     int coincident;
     int later;
+    int lead;
+    int longest_lead;
     start_up();
     put_entry(5, 16, 0, 1'b1, 5, tag_of(5, 0));
     put_entry(9, 8, 5, 1'b0, 3, tag_of(9, 0));
@@ -1063,6 +1072,56 @@ module daroca_eps_tb;
     for (int i = 0; i < 12; i++) begin
       wait_cycles($urandom_range(37));
       put_nexthop(3, (i % 3 == 0) ? 2 : 9, i % 4 != 3);
+      host_wait();
+    end
+
+    // commits into a bank as one slice starts to read it in every cycle
+    // a commit that arrives with the fourth walk, which fills the last gap in the reads, writes its data macro about 12 cycles before its control macro
+    stop_traffic();
+    for (int k = 0; k < 6; k++) begin
+      put_entry(601 + 4 * k, 4, (k == 5) ? 0 : 605 + 4 * k, k == 5, 0, tag_of(601 + 4 * k, 0));
+    end
+    put_nexthop(6, 601, 1'b1);
+    put_nexthop(7, 0, 1'b0);
+    drain(4000);
+    longest_lead = 0;
+    for (int i = 0; i < 12; i++) begin
+      put_entry(601, 4, 605, 1'b0, 0, tag_of(601, i + 1));
+      while (!commit_open) begin
+        @(negedge clk);
+      end
+      wait_cycles(i % 6);
+      for (int k = 0; k < 4; k++) begin
+        offer(6, 1);
+        offer(7, 3);
+      end
+      lead = 0;
+      while (host_ops.size() != 0) begin
+        @(negedge clk);
+        lead = data_ahead() ? lead + 1 : 0;
+        if (lead > longest_lead) begin
+          longest_lead = lead;
+        end
+      end
+      wait_cycles(60);
+    end
+    $display("data macro written up to %0d cycles ahead of the control macro", longest_lead);
+    if (longest_lead < 8) begin
+      bench_fail("no commit wrote its data well ahead of its control word");
+    end
+
+    // commits into a bank that no walk reads, under walk steps in another bank in nearly every cycle
+    for (int k = 0; k < 16; k++) begin
+      put_entry(704 + 4 * k, 4, 708 + 4 * k, k == 15, k % 8, tag_of(704 + 4 * k, 0));
+    end
+    put_nexthop(8, 704, 1'b1);
+    put_entry(702, 16, 0, 1'b1, 0, tag_of(702, 0));
+    host_wait();
+    start_traffic('{8});
+    wait_cycles(150);
+    for (int i = 1; i <= 4; i++) begin
+      wait_cycles($urandom_range(20));
+      put_entry(702, 16, 0, 1'b1, 0, tag_of(702, i));
       host_wait();
     end
     drain(4000);
@@ -1449,6 +1508,7 @@ module daroca_eps_tb;
   endtask
 
   task automatic test_long_walks();
+    logic [255:0] bytes;
     start_up();
     long_chain(300, 16, 6);
     put_entry(16, 16, 17, 1'b0, 1, tag_of(16, 0));
@@ -1470,6 +1530,16 @@ module daroca_eps_tb;
       sweep_list(421 + 32 * kind, 25, 28, 7 * (1 - kind), 7 + 5 * kind);
       sweep_list(425 + 32 * kind, 29, 32, 7 * (1 - kind), 8 + 5 * kind);
     end
+
+    // two entries of bank 3 whose rows differ only in bit 5, with their own bytes 16 to 31
+    for (int e = 0; e < 2; e++) begin
+      for (int w = 0; w < 8; w++) begin
+        bytes[32 * w +: 32] = $urandom();
+      end
+      bytes[31:0] = tag_of(523 + 128 * e, 0);
+      commit_raw(523 + 128 * e, bytes, control_word(32, 0, 1'b1, 0));
+      put_nexthop(14 + e, 523 + 128 * e, 1'b1);
+    end
     host_wait();
     for (int i = 0; i < 60; i++) begin
       offer(0, 1);
@@ -1478,6 +1548,10 @@ module daroca_eps_tb;
     for (int i = 0; i < 10; i++) begin
       offer(0, 4);
       offer(2, 12);
+    end
+    for (int i = 0; i < 4; i++) begin
+      offer(14, 1);
+      offer(15, 1);
     end
     for (int i = 0; i < 30; i++) begin
       offer(3, 1);
