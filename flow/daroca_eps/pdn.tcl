@@ -5,13 +5,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 carries signals, so its straps are narrow and stand under the M9 straps; a stack from M6 to M9
-# left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together
+# left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together, and the deck
+# wants M7 edges on a 32 nm grid, which the offset of 1.976 keeps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 1.976
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
