@@ -14,7 +14,7 @@ The DRC markers sit at the power grid's M7 straps over the strip and in its M6 t
 
 The 16 macro inputs are the slices' even scan inputs, which the stitching feeds from the top's own flip-flops where the RTL wires them to the ``scan_in`` ports. They carry no functional data, and the configuration's ``[[inserted]]`` entry now holds them at 0; an equivalence run with it passed. The project's own proof of the routed netlist, with those pins given back their RTL nets, passes too.
 
-The function checks, power and drop could not run, because the design description named no bench when the run started. The bench has since passed at this configuration (run ``r08``). The run also showed that the bench, which holds ``scan_out`` low, fails on the stitched netlists, where the chains drove ``scan_out`` from their last flip-flop; every chain now ends in an AND with ``scan_mode``.
+The function checks, power and drop could not run, because the design description named no bench when the run started. The bench has since passed at this configuration (run ``r10``). The run also showed that the bench, which holds ``scan_out`` low, fails on the stitched netlists, where the chains drove ``scan_out`` from their last flip-flop; every chain now ends in an AND with ``scan_mode``.
 
 ================================= ============
 Figure                            Run r07
@@ -29,4 +29,4 @@ Utilization                       57.0%
 Wire length (um)                  787,354
 ================================= ============
 
-Not run: gate-level simulation, power and IR drop. The channels between slices were 12.096 um, 0.096 um over the specification's 12 um, from rounding each slice's place to the 0.432 um step; the pitch is now rounded instead (run ``r08``).
+Not run: gate-level simulation, power and IR drop. The channels between slices were 12.096 um, 0.096 um over the specification's 12 um, from rounding each slice's place to the 0.432 um step; the pitch is now rounded instead (run ``r10``).
