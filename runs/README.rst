@@ -88,5 +88,32 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - 8,828 (M7 width 582, V6 spacing 8,246)
      - 4,327
 
+   * - ``r09``
+     - top
+     - partial sign-off of the last build
+     - -3.6 (func SS, ``hdr_ready``)
+     - -3.6
+     - +12.8
+     - 0
+     - 0 router violations; the grid's rules clean by the deck on the whole die
+     - 4,806
+   * - ``r09``
+     - both, flat
+     - flat timing of the last build
+     - -40.0 (func SS, ``desc_ready``)
+     - not recorded
+     - +5.6 (func FF)
+     - 0
+     - none
+     - 5,405 and 4,806
+   * - ``r10``
+     - both
+     - CI on a clean checkout, through detailed routing
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
 
 ``r07`` is recorded in ``signoff.csv`` and, with its failing lines, in the pending list (``signoff/pending``). Its function checks could not run, because the design description named no bench when it started. The bench itself passes at both levels' configurations with coverage and mutants, in the runs that CI makes.

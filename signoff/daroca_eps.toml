@@ -64,12 +64,6 @@ to = ["scan_out[16]"]
 reason = "scan_out[16] ends the reg_clk scan chain and carries no data outside a scan test, but the constraints time the scan ports against clk"
 
 [[crossing]]
-scheme = "other"
-from = ["u_slice*.scan_out"]
-to = ["u_slice*.scan_in"]
-reason = "each slice's even chain joins its odd chain through the top; the slice's views are written in func, where scan_mode holds its scan outputs low, so the link has no clock in them and carries scan data only in shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]

@@ -15,8 +15,8 @@ set_propagated_clock [all_clocks]
 lassign [extracted_timing] setup hold
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# sign-off's extraction read the top's worst path 7 ps slower than this one, so the round aims that
-# much above zero
+# sign-off's extraction read the top's worst path 7 to 14 ps slower than this one, so the round aims
+# above zero by a margin of the level's own
 set margin $::env(ECO_SETUP_MARGIN)
 if {$setup < $margin || $hold < 0} {
     global_route -start_incremental

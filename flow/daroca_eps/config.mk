@@ -57,7 +57,7 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 
 # routing: a repair round on extracted wires where the estimates missed
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/eco.tcl
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 20
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl

@@ -5,8 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 carries signals, so its straps are narrow and stand under the M9 straps; a stack from M6 to M9
-# left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together, and the deck
-# wants M7 edges on a 32 nm grid, which the offset of 1.976 keeps
+# left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
