@@ -1,7 +1,7 @@
 # daroca_eps: the specification's limits for the top
 kind = "block"
 kit = "asap7"
-cells = 40000                  # twice the planned 20,000 of the top's own
+cells = 24200                  # twice the top's own 12,093, corrected from 20,000 at the first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of 3% per rail
@@ -72,3 +72,7 @@ fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_entries_per_cycle"
 min = 3.96
+
+[[goal]]
+figure = "die_area_um2"
+max = 242208                   # 696 x 348 um, the 2:1 outline at RTL freeze

@@ -1,7 +1,7 @@
 # eps_slice: the specification's limits for each of the four slices
 kind = "block"
 kit = "asap7"
-cells = 124000                 # twice the planned 62,000
+cells = 43600                  # twice the planned 21,780, corrected from 62,000 at the first synthesis
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of 3% per rail
@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram7_256x32 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 31317                    # 128.304 x 244.08 um, the outline that 56% starting utilization gives at RTL freeze
