@@ -40,6 +40,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# test-mode bypasses keep their kit gates, so that case analysis on the test mode blocks the test path
+set bypasses [get_cells -quiet -hierarchical -filter {ref_name == eps_test_mux}]
+if {[llength $bypasses]} {
+    set_dont_touch $bypasses
+}
+
 synthesize -effort medium
 
 write_netlist $netlist
