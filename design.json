@@ -6,6 +6,7 @@
     "rtl/common/eps_sram_256x32.sv",
     "rtl/common/eps_sync.sv",
     "rtl/common/eps_reset_sync.sv",
+    "rtl/common/eps_test_mux.sv",
     "rtl/common/eps_sram_256x64.sv",
     "rtl/common/eps_regfile_64x64.sv",
     "rtl/slice/eps_slice_pending.sv",

@@ -26,8 +26,15 @@ source /opt/signoff/sdc.tcl
 
 # core clock ports
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n desc_valid desc_nh_index[*] desc_payload_type[*] desc_ttl[*] desc_tc[*] desc_entropy[*] hdr_ready scan_en scan_mode scan_in[*]}]
-set core_outputs [get_ports {desc_ready hdr_data[*] hdr_valid hdr_sop hdr_eop hdr_len[*] hdr_error[*] hdr_tc[*] hdr_payload_type[*] scan_out[*]}]
+# chains 0 to 15 shift on clk, chain 16 on reg_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {rst_n desc_valid desc_nh_index[*] desc_payload_type[*] desc_ttl[*] desc_tc[*] desc_entropy[*] hdr_ready scan_en scan_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {desc_ready hdr_data[*] hdr_valid hdr_sop hdr_eop hdr_len[*] hdr_error[*] hdr_tc[*] hdr_payload_type[*]} $core_scan_out]]
 set_input_delay {*}$outside -max 4000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 4000 $core_outputs
@@ -35,8 +42,8 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # register port
 set register_outside [at_mean_arrival reg_clk]
-set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[16]}]
 set_input_delay {*}$register_outside -max 4000 $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 4000 $register_outputs

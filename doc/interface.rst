@@ -54,7 +54,7 @@ Descriptor input
      - Next-hop table index. Bits 1:0 select the bank and bits 9:2 the row.
    * - ``desc_payload_type``
      - 2
-     - Payload type, carried to ``hdr_payload_type``.
+     - Payload type, carried to ``hdr_payload_type``. In the ECO revision it also selects the mask bit of conditional entries.
    * - ``desc_ttl``
      - 8
      - Label TTL used by the field-insert unit.
@@ -129,7 +129,7 @@ Tables
 
 The next-hop table has 1,024 entries of 64 bits. Bits 9:0 hold the list head (the index of the first push entry) and bit 10 the valid flag. Bits 63:11 are reserved and ignored.
 
-The push-entry table has 1,024 entries. An entry is 32 prepend bytes and a 32-bit control word. Entry index bits 1:0 select the bank and bits 9:2 the row, for heads and next pointers alike.
+The push-entry table has 1,024 entries. An entry is 32 prepend bytes and a 32-bit control word. Entry index bits 1:0 select the bank and bits 9:2 the row, for heads and next pointers alike. The block exists in two revisions, the base revision and the ECO revision, which differ only in control word bits 24:20.
 
 .. list-table:: Control word
    :header-rows: 1
@@ -149,11 +149,33 @@ The push-entry table has 1,024 entries. An entry is 32 prepend bytes and a 32-bi
    * - 19:17
      - insert
      - Field-insert type.
-   * - 31:20
+   * - 20
+     - condition
+     - ECO revision: the entry is conditional and is skipped for the payload types of the type mask. Base revision: reserved and ignored.
+   * - 24:21
+     - type mask
+     - ECO revision: one bit for each payload type, bit 21 plus ``desc_payload_type``. A conditional entry is skipped for the payload types whose bit is set. Base revision: reserved and ignored.
+   * - 31:25
      - reserved
      - Ignored.
 
 The walk starts at the list head and follows the next pointers until an entry has its end flag set. Each entry's bytes go in front of the header built so far, so the first entry read is the innermost and the last is the outermost. Entry byte 0 goes out first.
+
+In the ECO revision an entry is skipped when its condition bit is set and its mask bit 21 plus ``desc_payload_type`` is set. A skipped entry is handled as if its length field were 0. It adds no bytes, its field-insert type has no effect, it counts as one entry read toward the hop limit, and its next pointer and end flag are followed as usual. Its stored length is not checked, so a skipped entry raises neither code 3 nor code 2. An entry whose condition bit or selected mask bit is clear is used as in the base revision. Every header beat leaves in the same cycle as it would in the base revision with the skipped entries' length fields at 0.
+
+.. list-table:: Skipped entries (ECO revision)
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A walk with an overflow or a length error at another entry passes a skipped entry before or after it.
+     - The error is reported as in the base revision, with the skipped entry taken as length 0. A skipped entry never causes code 2 or 3 itself.
+   * - The last entry (end flag set) is skipped.
+     - The walk ends there with no error. The header holds what the earlier entries built.
+   * - Every entry of the list is skipped.
+     - One beat with ``hdr_len`` 0, ``hdr_error`` 0 and all data bytes zero.
+   * - A list of 32 or more entries without an end flag, some of them skipped.
+     - Code 4 after 32 entries read, skipped ones included.
 
 The field-insert type acts on the last four bytes of an entry whose length is 4 to 32, taken as one MPLS label stack entry in network byte order (label bits 19:0 in bits 31:12, traffic class in bits 11:9, bottom-of-stack in bit 8, TTL in bits 7:0). The entry's stored bytes supply every bit that is not filled. An entry shorter than 4 bytes is used as stored.
 
@@ -247,6 +269,8 @@ Where requests meet
      - Outcome
    * - A descriptor's walk reads an entry that a commit is changing.
      - A read that the slice decodes in or after the commit's acceptance cycle returns the whole new entry. A read decoded before it returns the whole old entry. No read returns a mix. The acceptance cycle and the read's decode cycle are defined in the specification, section "Table writes". The next-hop table follows the same rule at the lookup stage.
+   * - In the ECO revision, a commit changes the condition bit or the type mask of an entry that a walk reads.
+     - The bits follow the whole-entry rule above, together with the length and the next pointer, also for a read served from the pending commit. The walk skips the entry exactly when the version of the entry that its read returns has the condition bit and the selected mask bit set.
    * - A commit meets continuous traffic on the same bank.
      - The commit waits at most 16 cycles for a free macro cycle. After that, each slice that still owes the write starts no new packet until one of its threads reaches a packet boundary, whose empty read slot takes the write. The next-hop table skips one lookup. The commit is acknowledged at most about 160 clk cycles after it reaches the core, plus the crossings.
    * - ``hdr_ready`` is held low.

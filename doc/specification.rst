@@ -209,6 +209,8 @@ Each reset enters through a synchronizer of two flops that are cleared asynchron
 
 The top passes its core reset to each slice through one register at the top and one in the slice, so the slices leave reset two cycles after the top. The reset timing seen at the ports is in the interface document.
 
+A core reset clears the valid bits, counts, pointers and states, and leaves the data that they qualify. It clears the descriptor buffer's occupancy and pointers and ``desc_ready``, the hold register, the next-hop lookup's pending flag, the dispatcher's grants, pointers, slot use and ``pkt_valid``, the reorder buffer's complete flags, valid stages, grants and pointers, the output queue's count, slots and ``hdr_valid``, and the commit engine's state, acknowledge and busy levels. In each slice it clears the port registers' valid and strobe bits, every thread's busy and issue flags, the pending-commit queue's occupancy, the table's write flags, and the completion queue's occupancy, pointers, credit and ``res_valid``. It leaves descriptor fields, thread windows and control words, result, reorder and output queue data, the header output register's data and sideband, and the contents of every macro. None of these reaches a port until a valid bit that the reset cleared is set again by new data, so the ports show the same values after a reset from any start state. A register-domain reset clears the port's input register, state, request and ``reg_ack``, and leaves the staging and commit registers.
+
 Floorplan
 ---------
 
@@ -263,10 +265,33 @@ Sizing
 
 The sizing parameter is the window size in bytes, ``WINDOW_BYTES`` of ``eps_slice`` (128 planned, 48 to 160 accepted by the requirements, 64 to 128 usable here). Below 64 the throughput case's 64-byte header no longer fits, and above 128 a header's first bytes fall outside the two beats that a reorder row holds. It scales the thread windows, the crossbar and the completion queue. The reorder buffer keeps sixteen macros and two beats for every window, because a row holds 128 bytes, so the window is used from 64 bytes, the throughput case's 64-byte headers, to 128. Cells are counted at the first synthesis. If the slice comes out above 62,000 cells the window is lowered toward the count, and if it comes out below at 128 bytes the planned size is corrected to the measured count. The top instantiates the slice with no parameter override.
 
-ECO provisions
---------------
+ECO revision
+------------
 
-The ECO revision uses control word bit 20 as a conditional flag and bits 24:21 as a payload-type mask. An entry whose flag is set, and whose mask bit selected by the packet's payload type is set, adds zero bytes, and its next pointer is still followed. The length is forced to zero in stage 2, where the control word is selected into the thread context, so the decode stage still starts from a plain register and the place stage reads the same field. The payload type travels in the thread context from the base revision on. The change is about 20 flops for bits 24:20 in the per-bank control registers and a small mux, and the placement leaves room for new cells near the stage 2 selection.
+The ECO revision adds conditional push entries. Control word bit 20 is a conditional flag and bits 24:21 are a mask of payload types. An entry whose flag is set, and whose mask bit 21 plus the packet's payload type is set, is skipped, and the walk handles it as an entry of length 0. The outcomes at the ports are given in the interface document, section "Tables". The revision is a patch to a copy of the frozen RTL and changes only the slice. The top already carries the whole 32-bit control word from ``ENTRY_CTRL`` to the slices' staging words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or stage
+     - Base revision
+     - ECO revision
+   * - Bank control register (stage 1)
+     - Control word bits 19:0
+     - Bits 24:0, five more flops in each bank
+   * - Pending-write register
+     - All 32 bits, bits 19:0 to stage 2
+     - All 32 bits, bits 24:0 to stage 2
+   * - Stage 2 selection
+     - The selected word is loaded into the context
+     - The selected word is loaded with its length forced to 0 when the entry is skipped
+   * - Thread context
+     - Bits 19:0 of the last control word read
+     - Unchanged
+
+The skip is decided in stage 2 from bits 24:20 of the selected word and the payload type held in the context. The forced length is what the offset subtraction, the field-insert precompute, stage 3 and the next decode read, so the decode stage still starts from plain registers and a thread that holds for a full completion queue keeps the forced length. The flag and the mask come from the same selected word as the length and the next pointer, from the bank's control register or from the pending-write register when bypassed, so the whole-entry rule of "Table writes" covers them. A skipped entry takes exactly the cycles of an entry of length 0.
+
+The change is 20 flops and a few gates for the mask bit select and the length force, and the placement leaves room for them near the stage 2 selection. At synthesis the slice goes from 21,780 to 21,796 cells, from 9,220 to 9,240 registers and from 16,142.8 to 16,151.2 um2.
 
 RTL freeze
 ----------

@@ -1,9 +1,13 @@
 include = "signoff/daroca_eps.limits.toml"
 design = "design.json"
 
+# the routed layout before the repair round on sign-off's wires is "routed"
+[vars]
+layout = "final"
+
 [files]
 synth = "build/daroca_eps/synth.v"
-def = "build/daroca_eps/final.def"
+def = "build/daroca_eps/$layout.def"
 gds = "build/daroca_eps/final.gds"
 
 [[mode]]
@@ -52,16 +56,9 @@ load_ff = 5.0
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-to = ["u_slice*.rst_n"]
-modes = ["func"]
-reason = "synthesis builds the slices' reset bypass as an OA222 mux with a consensus term, so rst_n has a structural path to the slice pins; with scan_mode at 0 it cannot change them, and the slices see only slice_rst_n_q"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regport*"]
-to = ["scan_out[16]"]
-reason = "scan_out[16] ends the reg_clk scan chain and carries no data outside a scan test, but the constraints time the scan ports against clk"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan test each reset bypass (an AO22 and an inverter of eps_test_mux, kept through synthesis) passes the pin to the flip-flops' resets and to the slices' rst_n pins, so that a capture cycle takes the pin and never a shifted value; the tester holds both resets steady while it shifts"
 
 [[crossing]]
 scheme = "reset"

@@ -1,9 +1,13 @@
 include = "signoff/eps_slice.limits.toml"
 design = "designs/eps_slice.json"
 
+# the routed layout before the repair round on sign-off's wires is "routed"
+[vars]
+layout = "final"
+
 [files]
 synth = "build/eps_slice/synth.v"
-def = "build/eps_slice/final.def"
+def = "build/eps_slice/$layout.def"
 gds = "build/eps_slice/final.gds"
 
 [[mode]]

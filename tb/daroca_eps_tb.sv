@@ -385,7 +385,8 @@ module daroca_eps_tb;
       HDR_LOW: hdr_ready = 1'b0;
       default: hdr_ready = $urandom_range(99) < hdr_percent;
     endcase
-    if (model_hdr_valid && hdr_ready) begin
+    // the model starts from whatever state the simulator gives it, so beats count once reset has acted
+    if (check_core && model_hdr_valid && hdr_ready) begin
       beats = beats + 1;
       score_beat();
       if (marker_on) begin

@@ -31,13 +31,23 @@ module eps_core_reset (
   end
 
   // a scan capture takes the pin, never a shifted value
-  assign core_reset = scan_mode ? !rst_n : reset_q;
+  eps_test_mux u_core_bypass (
+    .test_mode  (scan_mode),
+    .test_value (!rst_n),
+    .func_value (reset_q),
+    .value      (core_reset)
+  );
 
   // one register here and one in the slice
   always_ff @(posedge clk) begin
     slice_rst_n_q <= !core_reset;
   end
 
-  assign slice_rst_n = scan_mode ? rst_n : slice_rst_n_q;
+  eps_test_mux u_slice_bypass (
+    .test_mode  (scan_mode),
+    .test_value (rst_n),
+    .func_value (slice_rst_n_q),
+    .value      (slice_rst_n)
+  );
 
 endmodule

@@ -129,15 +129,17 @@ module eps_output (
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_header
+  // one gate for every four bytes, so that each gate drives its flops without a tree below it and
+  // its clock comes little ahead of theirs; hdr_ready reaches the westmost gate across the strip
+  for (genvar g = 0; g < 16; g++) begin : g_header
     eps_gated_register #(
-      .WIDTH (128)
+      .WIDTH (32)
     ) u_data (
       .clk     (clk),
       .enable  (pop),
       .scan_en (scan_en),
-      .d       (head_data[128*g +: 128]),
-      .q       (hdr_data[128*g +: 128])
+      .d       (head_data[32*g +: 32]),
+      .q       (hdr_data[32*g +: 32])
     );
   end
 

@@ -54,7 +54,12 @@ module eps_regport (
     .rst_n_sync (sync_rst_n)
   );
 
-  assign reset = scan_mode ? !reg_rst_n : !sync_rst_n;
+  eps_test_mux u_reset_bypass (
+    .test_mode  (scan_mode),
+    .test_value (!reg_rst_n),
+    .func_value (!sync_rst_n),
+    .value      (reset)
+  );
 
   // input registers
   always_ff @(posedge reg_clk) begin
