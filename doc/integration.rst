@@ -1,64 +1,277 @@
 Integration notes
 =================
 
-daroca-eps is delivered as one hardened block, ``daroca_eps``, with its four ``eps_slice`` partitions inside. This page lists what the chip needs to know to place, connect, clock, reset and load it. The port behaviour is in the interface document, and the physical plan in the specification.
+daroca-eps is delivered as one hardened block, ``daroca_eps``, a 696 x 348 um rectangle in ASAP7 that holds four ``eps_slice`` partitions and 20 SRAM macros of its own. It runs at 1.05 GHz on ``clk``, with a register port on ``reg_clk``. The chip places, powers, clocks and resets the whole block, and never the slices on their own. The port behaviour is in the interface document and the physical plan in the specification, section "Floorplan".
 
-Placement and pins
-------------------
+Revisions
+---------
 
-The block is a 696 x 348 um rectangle. Its neighbours in the pipeline, the header editor and the packet modifier, both sit to the south.
+The block comes in two revisions with the same ports, outline and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Content
+     - Hand-off views
+   * - base
+     - The frozen RTL (specification, section "RTL freeze").
+     - ``build/handoff/base``
+   * - ECO
+     - The base with conditional push entries (specification, section "ECO revision"). Control word bit 20 marks an entry as conditional and bits 24:21 are a mask of payload types. A conditional entry whose mask bit 21 + ``desc_payload_type`` is set is skipped as an entry of length 0, with the outcomes given in the interface document, section "Tables". The change lies inside the slice.
+     - ``build/handoff/eco``
+
+The base ignores control word bits 31:20, so a table written with those bits at zero behaves the same in both revisions. Each revision has its own views, and the chip must take every view of a block from the same revision.
+
+Outline and pins
+----------------
+
+The block's neighbours in the pipeline, the header editor and the packet modifier, both sit to its south. Every signal pin stands on an edge of the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins, west to east or south to north
+     - Layer
+     - Pins, in order (west to east, or south to north)
    * - south
-     - ``hdr_data`` bytes 0 to 63 (byte j is ``hdr_data[8j+7:8j]``), then the header sideband (``hdr_valid``, ``hdr_ready``, ``hdr_sop``, ``hdr_eop``, ``hdr_len``, ``hdr_error``, ``hdr_tc``, ``hdr_payload_type``), then the descriptor (``desc_*``)
-   * - west
-     - the register port (``reg_*``)
-   * - north
-     - ``clk`` at the middle, ``rst_n``
+     - M5
+     - ``hdr_data[0]`` to ``hdr_data[511]`` from x = 6.0 to 566.0 um (byte j is ``hdr_data[8j+7:8j]``), then the header sideband from 570.0 to 590.0 um (``hdr_valid``, ``hdr_ready``, ``hdr_sop``, ``hdr_eop``, ``hdr_len``, ``hdr_error``, ``hdr_tc``, ``hdr_payload_type``), then the descriptor from 596.0 to 690.0 um (``desc_valid``, ``desc_ready``, ``desc_nh_index``, ``desc_payload_type``, ``desc_ttl``, ``desc_tc``, ``desc_entropy``)
    * - east
-     - ``scan_*``
+     - M4
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, from y = 4.0 to 96.0 um
+   * - north
+     - M7
+     - ``clk`` at x = 348.048 um, the middle of the edge, and ``rst_n`` at 350.032 um
+   * - west
+     - M4
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, from y = 4.0 to 96.0 um
 
-Signals use M1 to M7 inside the block. M8 and M9 carry only power, and the block's straps on them are fed from the bump grid above it.
+Bus bits run from bit 0 upward in the direction of the list. Pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.032 x 0.070 um on M7, each touching the outline.
 
-Clocks and timing budgets
--------------------------
+The pin-order file ``daroca_eps_pins.txt`` of each revision's views lists every pin with its edge, its place along that edge, direction, layer and the x and y of its centre in um from the lower left corner. It is written from the routed DEF, 692 signal pins in all: 577 south, 36 east, 2 north and 77 west.
 
-``clk`` runs at 1.05 GHz and ``reg_clk`` at 250 MHz, asynchronous to each other. The block assumes the budgets below outside its pins, counted from the mean clock arrival at its port registers.
+Inside the block, signals use M1 to M7. M8 and M9 carry only the power grid. The abstract obstructs every layer from M1 to M9 over the whole outline, so no chip wire may cross the block.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Budget outside the block
-   * - ``desc_*`` in, ``desc_ready`` out
-     - 380 ps
-   * - ``hdr_*`` out, ``hdr_ready`` in
-     - 430 ps
-   * - ``reg_*``
-     - 2.0 ns on ``reg_clk``
-   * - every port in scan shift
-     - 4.0 ns at 100 MHz
+   * - Clock
+     - Pin
+     - Mode ``func``
+     - Mode ``shift``
+     - Insertion delay, SS / TT / FF (ps)
+   * - ``clk``
+     - north, M7
+     - 1.05 GHz (952 ps)
+     - 100 MHz
+     - 386 to 688 / 293 to 498 / 237 to 390
+   * - ``reg_clk``
+     - west, M4
+     - 250 MHz (4.0 ns)
+     - 100 MHz
+     - 185 to 213 / 131 to 152 / 99 to 117
+
+The two clocks are asynchronous to each other. The register port's handshake crosses between them through two-flop synchronizers inside the block. The ``clk`` tree runs from the pin down the channel between slices 1 and 2 on M7 and branches in the strip below the slices. The ``reg_clk`` tree is local to the register port at the west end.
+
+The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, with a sharp edge at the pin and the block's own 5% derates. The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` may be asserted asynchronously and released at any time. A core reset drops every packet in flight and can cut a two-beat header after its first beat, so the header editor and the packet modifier must be reset with ``rst_n``. Table contents survive both resets, so the tables need loading only after power-up.
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low, may be asserted asynchronously and released at any time, and each enters through its own synchronizer, so the chip needs no timing relation between a reset and its clock. Inside the block the wire from each pin to its synchronizer is bounded to one period of its clock (952 ps and 4.0 ns) and has no hold check.
 
-Loading the tables
-------------------
+.. list-table::
+   :header-rows: 1
 
-A push entry is loaded by writing the staging registers ``ENTRY_DATA0`` to ``ENTRY_DATA7`` and ``ENTRY_CTRL`` and then writing ``COMMIT`` with the index and table bit 0. A next-hop entry is loaded through ``NEXTHOP_LO``, ``NEXTHOP_HI`` and ``COMMIT`` with table bit 1. Staging words keep their values, so consecutive entries need only the words that change. A commit is acknowledged once every copy holds the entry, and traffic may run throughout. The contents of a table after power-up are unknown: load every entry that a list or a descriptor can reach before sending traffic that uses it.
+   * - Event
+     - Timing at the ports
+   * - ``rst_n`` falls
+     - ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after it. A transfer at an earlier edge is a normal transfer, and the descriptor is then dropped with the rest.
+   * - ``rst_n`` rises
+     - Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is high. The core's reset register falls at edge 36, and the core logic changes state from edge 37. With no commit requested ``desc_ready`` rises at edge 37, otherwise once every copy has accepted the commit.
+   * - ``reg_rst_n`` low
+     - ``reg_ack`` is low. Traffic runs on, and a commit already handed to the core completes.
+   * - ``reg_rst_n`` rises
+     - Edge 1 is the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is high. The register domain's reset register falls at edge 4, and a waiting request enters the port's input register at edge 5 at the earliest.
 
-Scan
-----
+The core stays in reset for 32 cycles after the synchronized ``rst_n`` rises, however short the pulse. A core reset drops every packet in flight and can cut a two-beat header after its first beat, so the header editor and the packet modifier must be reset with ``rst_n``. Table contents survive both resets and are unknown after power-up.
 
-The block has 17 scan chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``reg_clk``. ``scan_mode`` must be high through a whole scan test and low in functional operation, and ``scan_en`` selects shift. Shift runs at 100 MHz.
+With ``scan_mode`` high the logic takes the reset pins directly in place of the synchronized resets, so in a scan test both resets are ordinary inputs and must be held high while shifting.
+
+Port budgets
+------------
+
+The block assumes the budgets below outside its pins, counted from the mean clock arrival at its registers. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 5 fF. The derivation is in the constraints document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside max (ps)
+     - Outside min (ps)
+   * - ``desc_*`` in, ``desc_ready`` out
+     - ``clk``
+     - 380
+     - 0
+   * - ``hdr_*`` out, ``hdr_ready`` in
+     - ``clk``
+     - 430
+     - 0
+   * - ``scan_*`` in mode ``func``
+     - ``clk``
+     - 380
+     - 0
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2,000
+     - 0
+   * - every port in mode ``shift``
+     - own clock (``scan_en`` both)
+     - 4,000
+     - 0
+
+The timing models give the block's side of each port at each corner and are the better reference for chip timing. The budgets of ``hdr_ready`` and ``desc_ready`` are not yet met on the base (see "Known weaknesses").
 
 Power
 -----
 
-The static IR-drop budget of 3% per rail is shared as 2.0% at the top and 1.0% inside each slice. The top's grid assumes bumps over the block on both rails.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal. Its grid ends in vertical M9 straps, 1.6 um wide at a pitch of 21.6 um per rail, which take the bumps above the block and which the abstract declares as its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - x of the first strap (um)
+     - y extent (um)
+   * - ``VDD``
+     - 32
+     - 5.48 to 7.08
+     - 5.48 to 331.08
+   * - ``VSS``
+     - 33
+     - 2.28 to 3.88
+     - 2.28 to 327.88
+
+The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, over every other M9 strap of that rail, each 16 um pad feeding its strap at three points. Each slice's own pins are M6 straps, which the top's grid reaches through its M7 straps. The static drop limit of 3% per rail is shared between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured from
+     - Limit per rail
+     - Measured
+   * - ``eps_slice``
+     - its M6 supply pins
+     - 1.0%
+     - not yet measured
+   * - ``daroca_eps``
+     - the bumps on its M9 straps
+     - 2.0%
+     - not yet measured
+
+The macro powers that the drop budget assumes are 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except the first two stages of each reset synchronizer, and every clock gate has a test enable driven by ``scan_en``. Each chain is stitched from ``QN`` to ``SI``, so a chain inverts its data at every stage: a chain with an odd number of flip-flops delivers the complement of what was shifted in. Each ``scan_out`` leaves through an AND with ``scan_mode``, so it is low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flip-flops
+     - Output
+   * - 0, 1, 3, 6, 12, 14
+     - ``clk``
+     - ``scan_in[c]``, part of 249 top flip-flops, chains 2(c mod 4) and 2(c mod 4) + 1 of slice ``u_slice{c/4}``, the rest of the top flip-flops, ``scan_out[c]``
+     - 2,554
+     - true
+   * - 2, 4, 5, 7 to 11, 13, 15
+     - ``clk``
+     - as above, with 248 top flip-flops
+     - 2,553
+     - inverted
+   * - 16
+     - ``reg_clk``
+     - the register port's flip-flops
+     - 469
+     - inverted
+
+Each slice has eight chains of 1,152 (even chains) and 1,153 flip-flops (odd chains), which the top joins in pairs. No chain mixes clocks. The SRAM macros are not in the chains.
+
+To shift, hold ``scan_mode``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` high, and pulse ``clk`` and ``reg_clk`` at up to 100 MHz. The project's scan check shifts every chain in simulation with both clocks pulsed together. A capture cycle has ``scan_en`` low. The mode ``shift`` of the constraints times this test, with ``scan_mode`` held at 1 and ``scan_en`` timed as an input with 4.0 ns outside against both clocks. The mode ``func`` holds both test inputs at 0, and the chip must do the same.
+
+Memories
+--------
+
+The 68 SRAM macros (48 in the slices, 20 at the top) are the kit's placeholder memories. They have an abstract and a typical timing view (0.7 V, 25 C) only, and the views of every corner read that one view, derated by 10% both ways and with setup checks 10% late. Every figure that rests on a memory path, at SS and FF alike, is therefore an estimate. The GDS holds an empty cell of each macro's name, which the chip's memory of the same footprint and pins must fill.
+
+Hand-off views
+--------------
+
+The views of each revision are built by::
+
+    make handoff                  # each revision whose layouts exist
+    make handoff REVISION=base
+    make handoff REVISION=eco
+
+and land in ``build/handoff/<revision>/<level>/`` for both levels, ``daroca_eps`` and ``eps_slice``. The base is taken from the layouts in ``build/<level>`` and the ECO from ``build/eco/<level>``. The target first brings the revision's layouts up to date, so a change to their inputs rebuilds them. To take the views of the layouts as they stand, give make ``-o build/eps_slice/abstract.done -o build/daroca_eps/finish.done``. The target ends by reading every view back and prints one ``PASS`` or ``FAIL`` line for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - Layout, with the slices and cells merged in and the SRAM cells empty.
+   * - ``<level>.lef``
+     - Abstract: outline, pins, and obstructions over the whole outline on every layer in use.
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own.
+   * - ``<level>.v``
+     - Routed netlist, without supply pins and physical-only cells.
+   * - ``<level>_power.v``
+     - Routed netlist with ``VDD`` and ``VSS`` as ports and every cell connected to them, taps, fillers and decaps included.
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics extracted from the routed database with the platform's RC rules.
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - The constraints of each mode, copied from ``constraints/`` when the views are built.
+   * - ``<level>_pins.txt``
+     - Pin order, as described under "Outline and pins".
+
+The platform's extraction rules hold one model with no temperature or process variants, so the three SPEF files of a level are the same wire extraction under three names, identical byte for byte. The corners differ only in the cells' and the slices' timing models.
+
+The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,382 um2 for the top), not of the outline, which the abstract gives.
+
+The top's grid was built without pins, so its routed DEF and GDS have no supply terminal. The abstract, the timing models and the netlist with supply pins declare its M9 straps as the ``VDD`` and ``VSS`` pins. The GDS carries no supply labels at the top level.
+
+The constraints source the sign-off command's SDC helper for ``at_mean_arrival``, which names each budget's clock and reference pin. A tool without that helper needs the two lines replaced by plain ``-clock`` options.
+
+The slice's views are delivered for timing and LVS through the hierarchy. They are the views that the top was built with.
+
+Sign-off status
+---------------
+
+Neither level is signed off. The README, section "Targets and results", gives each target against its latest measurement and the run that made it, and the pending list of sign-off (``signoff/pending``) names every open sign-off line with its figures. The hand-off views are read back, but they are not signed off on their own.
+
+Known weaknesses
+----------------
+
+- No whole sign-off run has passed on the last build of either level. Both levels' power and drop figures wait for the gate-level bench, which failed on the final netlists at ``scan_out`` before the scan outputs were gated with ``scan_mode`` and has not been run whole since.
+- The top misses setup by 3.6 ps at SS in the mode ``func``, from ``hdr_ready`` to the clock-gate enable of ``u_output.g_header[0]``. The router's extraction reads that path about 25 ps better, so its repair round did not reach it.
+- Flat timing across both levels misses setup by 40.0 ps at ``desc_ready`` at SS, with hold met by 5.6 ps at FF. The top's registers stand 29 ps after the slices' on average, and in flat timing the port budgets count from the mean over both levels.
+- The router's own drop analysis at the top, from the same bump points, reads 35 mV worst (5.6%) at the reorder macros, against a 2.0% share. It charges each register file 5.8 mW where the specification assumes 1 mW.
+- The top's first whole run had 8,828 DRC markers in its power grid (M7 width and V6 spacing). The grid was rebuilt, and the deck's rules for those layers find none on the whole die of the last build, but no whole DRC run has passed since.
+- The top's bench from a random start state failed on the synthesized netlist ("header beat with no descriptor waiting"), and the cause is not yet known.
+- The SRAMs are placeholders with typical views only (see "Memories").
+- The top's supply pins exist only in the hand-off views, not in its DEF or GDS (see "Hand-off views").
