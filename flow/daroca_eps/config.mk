@@ -47,7 +47,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_placed.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export LEVEL_SDC = $(SDC_FILE)
