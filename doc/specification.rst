@@ -222,7 +222,9 @@ The slice core was planned at 160 x 242 um: 12,640 um2 of macros and about 9,000
 Top
 ~~~
 
-The top is 696 x 348 um, a 2:1 rectangle. The four slices stand in a row along the north edge, slice 0 in the west, with channels of 12 um between them: 4 x 160 + 3 x 12 = 676 um of the 696. The strip of about 100 um below them holds the reorder buffer, the output stage, the next-hop banks and the dispatcher. The reorder macros stand in eight pairs along the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks and the dispatcher sit at the east end, next to the descriptor pins, and the register port logic at the west end.
+The top is 696 x 348 um, a 2:1 rectangle. Its height sets the outline: the slice's bank column (244.08 um with its pin band) and the strip of about 100 um below it, whose height the result wires need, and the width then follows from 2:1. The four slices stand in a row along the north edge, slice 0 in the west, with channels of about 12 um between them: 4 x 128.3 + 3 x 12 = 549 um of the 696, so about 73 um at each end of the row holds no slice. The strip below them holds the reorder buffer, the output stage, the next-hop banks and the dispatcher. The reorder macros stand in eight pairs along the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks and the dispatcher sit at the east end of the strip, above the descriptor pins, and the register port logic at the west end, beside its pins, which span the lowest 96 um of the west edge.
+
+The ends of the slice row are left empty. The logic that could move there is the register port and the next-hop lookup, and both already stand at the strip's ends next to their pins. Moving them north would lengthen their pin paths by about 100 um, and the strip's critical wires, the result data into the reorder pairs and ``hdr_ready`` into the header output register's clock gates, touch neither. A narrower 2:1 outline would need a lower strip. The strip holds the next-hop banks (42 um high) and the reorder macros (28 um high) 16 um above the south edge, and the four slices' result wires cross the 40 to 56 um above them. No run has tried a lower strip.
 
 The strip height is set by the wires that converge on the reorder buffer. Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. 100 um gives about 3,600 horizontal tracks on M4 and M6, so the crossing needs about a third of them. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly. The slice's ``res_data`` pins run from byte 0 in the west to byte 63 in the east, in the order of the reorder pairs below, so that no result byte crosses more than the strip's width. The 2,048 result nets need repeaters across the strip, which the top's cell count includes.
 

@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 carries signals, so its straps are narrow and stand under the M9 straps; a stack from M6 to M9
 # left M7 pads 1.6 um wide (the deck's limit is 0.64) and V6 cuts too close together
-define_pdn_grid -name core -voltage_domains CORE
+# the M9 straps are the block's supply pins, under the chip's bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
