@@ -28,7 +28,7 @@ PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl scan_stitch.tcl repa
 CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl) $(TOOLS_DIR)/clock_trunk.tcl
 floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
 place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl $(PLACE_COMMON)
-cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) constraints/$(1).func.sdc
+cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) constraints/$(1).func.sdc
 route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_route.tcl
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
@@ -168,7 +168,8 @@ $(1)-finish: $(BUILD)/$(1)/finish.done
 endef
 
 SLICE_VIEWS := $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef \
-	$(foreach corner,slow typical fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_$(corner).lib)
+	$(foreach corner,slow typical fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_$(corner).lib) \
+	$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_clock_slow.txt
 
 $(eval $(call floorplan_stage,$(SLICE_NAME),$(call floorplan_scripts,$(SLICE_NAME))))
 $(eval $(call place_stage,$(SLICE_NAME),$(call place_scripts,$(SLICE_NAME))))

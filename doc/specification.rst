@@ -231,7 +231,9 @@ The strip height is set by the wires that converge on the reorder buffer. Each s
 Clock, power and scan
 ---------------------
 
-The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The ``reg_clk`` tree is local to the register port at the west end.
+The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. The ``reg_clk`` tree is local to the register port at the west end.
+
+The top's power grid ends in its M9 straps, which are the block's supply pins under the chip's bumps.
 
 The top's power grid uses M8 and M9 straps that reach each slice's M6 power pins through stacked vias. The top is fed from a bump grid over the block, and its source points model the bumps' positions and size. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, using the macro powers of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64).
 

@@ -11,3 +11,17 @@ daroca_eps,setup_slack_ns,0.066372
 daroca_eps,synth_cells,12093
 daroca_eps,timed_endpoints,27658
 daroca_eps,wire_length_um,787354
+eps_slice,bench_entries_per_cycle,4
+eps_slice,bench_long_list_drop_cycles,241
+eps_slice,cell_area_um2,5405.3
+eps_slice,core_area_um2,30516.8
+eps_slice,die_area_um2,31316.4
+eps_slice,excepted_endpoints,0
+eps_slice,exceptions,3
+eps_slice,hold_slack_ns,0.010612
+eps_slice,period_ns,0.952
+eps_slice,power_mw,85.2852
+eps_slice,setup_slack_ns,0.033745
+eps_slice,synth_cells,21768
+eps_slice,timed_endpoints,49883
+eps_slice,wire_length_um,323013

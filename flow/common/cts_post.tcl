@@ -114,6 +114,11 @@ if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(CLOCK_TRUNK_TC
     source $::env(CLOCK_TRUNK_TCL)
 }
 
+# a level's own adjustment of the tree before the repair
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+    source $::env(CLOCK_BALANCE_TCL)
+}
+
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper

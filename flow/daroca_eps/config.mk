@@ -1,7 +1,7 @@
 export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
-SLICE_VIEWS_DIR = $(PROJECT_DIR)/build/eps_slice
+export SLICE_VIEWS_DIR = $(PROJECT_DIR)/build/eps_slice
 
 export PLATFORM = asap7
 export DESIGN_NAME = daroca_eps
@@ -50,6 +50,7 @@ export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -35,6 +35,21 @@ if {$source eq "3_place"} {
     read_spef $spef
 }
 set_clock_latency -source 0 [all_clocks]
+
+# mean clock arrival at the registers from the clk pin, to which the top balances its own registers
+if {$corner eq "slow"} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set channel [open $::env(RESULTS_DIR)/eps_slice_clock_slow.txt w]
+    puts $channel [format %.1f [expr {$total / $count}]]
+    close $channel
+}
 write_timing_model -library_name eps_slice_$corner -cell_name eps_slice $::env(RESULTS_DIR)/eps_slice_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/eps_slice.lef
