@@ -20,8 +20,8 @@ lassign [closure_slack] setup hold
 puts [format "closure: sign-off wires, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # small margins, since these are sign-off's own wires
-set setup_margin 5
-set hold_margin 3
+set setup_margin [expr {[info exists ::env(CLOSURE_SETUP_MARGIN)] ? $::env(CLOSURE_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(CLOSURE_HOLD_MARGIN)] ? $::env(CLOSURE_HOLD_MARGIN) : 3}]
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "closure: no repair needed"
     file copy -force $::env(RESULTS_DIR)/5_route_router.odb $::env(RESULTS_DIR)/5_route.odb
