@@ -955,6 +955,60 @@ module daroca_eps_tb;
     end
   endtask
 
+  // reads in other banks from the acceptance cycle on, which must not hold back the write
+  // a run counts the consecutive cycles from that cycle in which one slice decodes such a read
+  int head_runs [$];
+  int step_runs [$];
+
+  for (genvar s = 0; s < 4; s++) begin : g_meet
+    bit accepting = 1'b0;
+    bit head_on = 1'b0;
+    bit step_on = 1'b0;
+    int head_run;
+    int step_run;
+    bit other_bank;
+
+    // the model's decode variables hold the cycle that has just ended
+    always @(negedge clk) begin
+      other_bank = model.g_slice[s].u_slice.decode.issue
+                && model.g_slice[s].u_slice.decode.index[1:0] != model.g_slice[s].u_slice.write_index[1:0];
+      if (accepting) begin
+        head_on = 1'b1;
+        step_on = 1'b1;
+        head_run = 0;
+        step_run = 0;
+      end
+      if (head_on) begin
+        if (other_bank && model.g_slice[s].u_slice.pop_pending) begin
+          head_run++;
+        end else begin
+          head_runs.push_back(head_run);
+          head_on = 1'b0;
+        end
+      end
+      if (step_on) begin
+        if (other_bank && !model.g_slice[s].u_slice.pop_pending) begin
+          step_run++;
+        end else begin
+          step_runs.push_back(step_run);
+          step_on = 1'b0;
+        end
+      end
+      accepting = check_core && model.g_slice[s].u_slice.write_valid && model.g_slice[s].u_slice.write_age == 8'd0;
+    end
+  end
+
+  function automatic int runs_from(ref int runs [$], input int shortest);
+    int count;
+    count = 0;
+    foreach (runs[i]) begin
+      if (runs[i] >= shortest) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // tests
   task automatic test_workload();
     longint first_cycle;
@@ -1048,6 +1102,44 @@ module daroca_eps_tb;
     end
   endtask
 
+  // the first word of a commit reaches the slices 11 cycles before its acceptance cycle, and a descriptor
+  // offered in cycle c is popped in cycle c+5, so this lead puts the first of four pops on the acceptance cycle
+  localparam int BURST_LEAD = 6;
+
+  task automatic burst_commit(int burst, int bank, int version, int delay);
+    int first;
+    int long_walk;
+    int short_walk;
+    drain(4000);
+
+    // every walk reads bank 0, or bank 2 for a commit into bank 0
+    long_walk = (bank == 0) ? 11 : 9;
+    short_walk = long_walk + 1;
+
+    // with every slice idle the dispatcher deals these in turn, four short walks to the burst slice and four
+    // walks of 32 steps to each other slice
+    first = int'(model.round_robin);
+    for (int j = 0; j < 16; j++) begin
+      offer(((first + j) % 4 == burst) ? short_walk : long_walk, 1);
+    end
+    wait_offers_taken(200);
+    while (model.active[burst] != 4'd0) begin
+      @(negedge clk);
+    end
+
+    // only the burst slice has a free thread
+    // four pops delay a held write by 3.8 ns, just under a reg_clk period, so the request is moved by whole
+    // reg_clk cycles from one commit to the next to spread the acknowledge over the phases of the two clocks
+    repeat (delay) @(negedge reg_clk);
+    put_entry(808 + bank, 8, 0, 1'b1, 0, tag_of(808 + bank, version));
+    while (!(model.tbl_wstrobe && model.tbl_word == 4'd0)) begin
+      @(negedge clk);
+    end
+    wait_cycles(BURST_LEAD);
+    offer(short_walk, 4);
+    host_wait();
+  endtask
+
   task automatic test_commit_accept();
     int earlier;
     int coincident;
@@ -1111,21 +1203,49 @@ module daroca_eps_tb;
       bench_fail("no commit wrote its data well ahead of its control word");
     end
 
-    // commits into a bank that no walk reads, under walk steps in another bank in nearly every cycle
+    // commits into banks 1 to 3, which no walk reads, under walk steps in bank 0 in nearly every cycle
     for (int k = 0; k < 16; k++) begin
       put_entry(704 + 4 * k, 4, 708 + 4 * k, k == 15, k % 8, tag_of(704 + 4 * k, 0));
     end
     put_nexthop(8, 704, 1'b1);
-    put_entry(702, 16, 0, 1'b1, 0, tag_of(702, 0));
+    step_runs.delete();
+    for (int b = 1; b < 4; b++) begin
+      put_entry(700 + b, 16, 0, 1'b1, 0, tag_of(700 + b, 0));
+    end
     host_wait();
     start_traffic('{8});
     wait_cycles(150);
-    for (int i = 1; i <= 4; i++) begin
+    for (int i = 1; i <= 6; i++) begin
       wait_cycles($urandom_range(20));
-      put_entry(702, 16, 0, 1'b1, 0, tag_of(702, i));
+      put_entry(701 + i % 3, 16, 0, 1'b1, 0, tag_of(701 + i % 3, i));
       host_wait();
     end
     drain(4000);
+    $display("walk steps in another bank through the acceptance cycle: %0d runs of 8 cycles or more", runs_from(step_runs, 8));
+    if (runs_from(step_runs, 8) < 4) begin
+      bench_fail("too few commits met walk steps in other banks");
+    end
+
+    // commits into every bank as one slice starts four short walks in a row, while the others walk 32 steps
+    for (int w = 0; w < 4; w += 2) begin
+      put_entry(800 + w, 0, 800 + w, 1'b0, 0, tag_of(800 + w, 0));
+      put_entry(804 + w, 16, 0, 1'b1, 2, tag_of(804 + w, 0));
+      put_nexthop(9 + w, 800 + w, 1'b1);
+      put_nexthop(10 + w, 804 + w, 1'b1);
+    end
+    for (int b = 0; b < 4; b++) begin
+      put_entry(808 + b, 8, 0, 1'b1, 0, tag_of(808 + b, 0));
+    end
+    host_wait();
+    head_runs.delete();
+    for (int i = 0; i < 12; i++) begin
+      burst_commit(i % 4, (i + i / 4) % 4, i + 1, i);
+    end
+    drain(4000);
+    $display("head reads in another bank through the acceptance cycle: %0d runs of 4 cycles", runs_from(head_runs, 4));
+    if (runs_from(head_runs, 4) < 12) begin
+      bench_fail("too few commits met a run of head reads");
+    end
     earlier = model.g_slice[0].u_slice.cover_before + model.g_slice[1].u_slice.cover_before
             + model.g_slice[2].u_slice.cover_before + model.g_slice[3].u_slice.cover_before;
     coincident = model.g_slice[0].u_slice.cover_in + model.g_slice[1].u_slice.cover_in
