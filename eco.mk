@@ -58,3 +58,71 @@ eco-bench: eco-sources
 	  $(SIGNOFF) run $(ECO_SRC)/signoff/$$level.toml --only $(ECO_BENCH_CHECKS) --out $(ECO_BUILD)/bench/$$level || status=1; \
 	done; \
 	exit $$status
+
+# layout: the revision as a script on the routed base slice, then the flow's own finish
+ECO_SLICE := $(ECO_BUILD)/$(SLICE_NAME)
+ECO_TOP := $(ECO_BUILD)/$(TOP_NAME)
+
+.PHONY: eco-finish eco-equivalence $(SLICE_NAME)-eco-finish $(TOP_NAME)-eco-finish
+
+eco_layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(CURDIR)/$(ECO_BUILD)/$(1) RESULTS_DIR=$(CURDIR)/$(ECO_BUILD)/$(1)/results \
+	LOG_DIR=$(CURDIR)/$(ECO_BUILD)/$(1)/logs REPORTS_DIR=$(CURDIR)/$(ECO_BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ECO_BUILD)/$(1)/objects NUM_CORES=$(THREADS) $(LAYOUT_TOOL) $(2)
+
+# the base is copied in, never edited where it lies
+$(eval $(call content_key,$(ECO_SLICE)/revision.key,$(BUILD)/$(SLICE_NAME)/results/5_route.odb $(BUILD)/$(SLICE_NAME)/results/5_route.sdc flow/$(SLICE_NAME)/eco_revision.tcl flow/$(SLICE_NAME)/config.mk,,$(BUILD)/$(SLICE_NAME)/closure.done))
+$(ECO_SLICE)/revision.done: $(ECO_SLICE)/revision.key
+	@mkdir -p $(ECO_SLICE)/results $(ECO_SLICE)/logs
+	cp $(BUILD)/$(SLICE_NAME)/results/5_route.odb $(ECO_SLICE)/results/5_route_base.odb
+	cp $(BUILD)/$(SLICE_NAME)/results/5_route.sdc $(ECO_SLICE)/results/5_route.sdc
+	$(call eco_layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/eco_revision.tcl RUN_LOG_NAME_STEM=eco_revision) \
+	  > $(ECO_SLICE)/logs/eco_revision.make.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/eco_revision.make.log; exit 1; }
+	grep '^eco:' $(ECO_SLICE)/logs/eco_revision.log
+	touch $@
+
+# final database, netlist, DEF and GDS, as the base's finish stage makes them
+$(eval $(call content_key,$(ECO_SLICE)/finish.key,$(ECO_SLICE)/results/5_route.odb flow/$(SLICE_NAME)/config.mk flow/common/write_def.tcl,,$(ECO_SLICE)/revision.done))
+$(ECO_SLICE)/finish.done: $(ECO_SLICE)/finish.key
+	$(call eco_layout_flow,$(SLICE_NAME),do-finish) > $(ECO_SLICE)/logs/finish.make.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/finish.make.log; exit 1; }
+	$(call eco_layout_flow,$(SLICE_NAME),do-gds) > $(ECO_SLICE)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/gds.make.log; exit 1; }
+	LAYOUT_ODB=$(ECO_SLICE)/results/6_final.odb LAYOUT_DEF=$(ECO_SLICE)/results/6_final.def \
+	  $(call layout_script,flow/common/write_def.tcl) > $(ECO_SLICE)/logs/6_final.def.log 2>&1
+	cp $(ECO_SLICE)/results/6_final.def $(ECO_SLICE)/final.def
+	cp $(ECO_SLICE)/results/6_final.gds $(ECO_SLICE)/final.gds
+	cp $(ECO_SLICE)/results/6_final.v $(ECO_SLICE)/final.v
+	touch $@
+
+# the slice's views for the top, one corner to a session
+ECO_SLICE_VIEWS := $(ECO_SLICE)/$(SLICE_NAME).lef $(foreach corner,slow typical fast,$(ECO_SLICE)/$(SLICE_NAME)_$(corner).lib)
+$(eval $(call content_key,$(ECO_SLICE)/abstract.key,$(ECO_SLICE)/results/6_final.odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl constraints/$(SLICE_NAME).func.sdc,,$(ECO_SLICE)/finish.done))
+$(ECO_SLICE)/abstract.done: $(ECO_SLICE)/abstract.key
+	for corner in slow typical fast; do \
+	  $(call eco_layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner VIEW_SOURCE=6_final) \
+	    > $(ECO_SLICE)/logs/abstract_$$corner.make.log 2>&1 || exit 1; done
+	cp $(patsubst $(ECO_SLICE)/%,$(ECO_SLICE)/results/%,$(ECO_SLICE_VIEWS)) $(ECO_SLICE)/
+	touch $@
+$(SLICE_NAME)-eco-finish: $(ECO_SLICE)/abstract.done
+
+# the top keeps its base layout and netlist; its GDS takes the revised slice
+$(eval $(call content_key,$(ECO_TOP)/finish.key,$(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_SLICE)/final.gds $(ECO_SLICE)/$(SLICE_NAME).lef flow/$(TOP_NAME)/config.mk,,$(BUILD)/$(TOP_NAME)/finish.done $(ECO_SLICE)/abstract.done))
+$(ECO_TOP)/finish.done: $(ECO_TOP)/finish.key
+	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs
+	cp $(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_TOP)/results/
+	$(call eco_layout_flow,$(TOP_NAME),do-gds SLICE_VIEWS_DIR=$(CURDIR)/$(ECO_SLICE)) > $(ECO_TOP)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.make.log; exit 1; }
+	cp $(ECO_TOP)/results/6_final.def $(ECO_TOP)/final.def
+	cp $(ECO_TOP)/results/6_final.gds $(ECO_TOP)/final.gds
+	cp $(ECO_TOP)/results/6_final.v $(ECO_TOP)/final.v
+	touch $@
+$(TOP_NAME)-eco-finish: $(ECO_TOP)/finish.done
+
+eco-finish: $(SLICE_NAME)-eco-finish $(TOP_NAME)-eco-finish
+
+# the revised slice's routed netlist against the patched RTL, as CI proves the base
+ECO_EQUIVALENCE := $(ECO_BUILD)/equivalence
+eco-equivalence: eco-sources $(ECO_SLICE)/revision.done
+	@mkdir -p $(ECO_EQUIVALENCE)
+	printf '%s\n' $(call design_files,$(ECO_SLICE_DESIGN)) > $(ECO_EQUIVALENCE)/rtl.f
+	LAYOUT_ODB=$(ECO_SLICE)/results/5_route.odb LAYOUT_NETLIST=$(ECO_EQUIVALENCE)/last.v $(call layout_script,flow/common/write_netlist.tcl)
+	EQUIVALENCE_REWIRE='$(CI_REWIRE_slice)' $(call prove_equal,$(SLICE_NAME),$(ECO_EQUIVALENCE)/rtl.f,$(ECO_EQUIVALENCE)/last.v,$(ECO_EQUIVALENCE)/work,$(CI_MEMORIES_slice),$(CI_CLOCKS_slice),$(CI_BOXES_slice))

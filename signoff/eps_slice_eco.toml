@@ -1,0 +1,77 @@
+include = "signoff/eps_slice.limits.toml"
+design = "build/eco/src/designs/eps_slice.json"
+
+[files]
+synth = "build/eco/eps_slice/synth.v"
+def = "build/eco/eps_slice/final.def"
+gds = "build/eco/eps_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eps_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eps_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["pkt_*", "tbl_*", "rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["pkt_*", "tbl_*", "res_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[frozen]
+start = "build/eps_slice/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["u_bank*.control[20]$_DFF_P_", "u_bank*.control[21]$_DFF_P_", "u_bank*.control[22]$_DFF_P_", "u_bank*.control[23]$_DFF_P_", "u_bank*.control[24]$_DFF_P_"]
+reason = "the revision is a script on the routed base, which adds cells and moves none: the 20 new control flip-flops join existing leaves of the frozen clock tree, and logic and wires change around them"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
