@@ -33,7 +33,7 @@ route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_rout
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
 .PHONY: all flow synth floorplan place cts grt route finish abstract check-floorplan images clean FORCE
-.PHONY: signoff signoff-$(SLICE_NAME) signoff-$(TOP_NAME) flat-timing
+.PHONY: signoff signoff-$(SLICE_NAME) signoff-$(TOP_NAME) signoff-$(SLICE_NAME)-eco signoff-$(TOP_NAME)-eco flat-timing flat-timing-eco
 .PHONY: $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage)))
 .PHONY: $(SLICE_NAME)-abstract
 
@@ -224,19 +224,35 @@ signoff-$(SLICE_NAME): $(SLICE_NAME)-finish
 	$(SIGNOFF) run signoff/$(SLICE_NAME).toml -j $(THREADS)
 signoff-$(TOP_NAME): $(TOP_NAME)-finish
 	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(THREADS)
+signoff-$(SLICE_NAME)-eco: $(SLICE_NAME)-eco-finish
+	$(SIGNOFF) run signoff/$(SLICE_NAME)_eco.toml -j $(THREADS)
+signoff-$(TOP_NAME)-eco: $(TOP_NAME)-eco-finish
+	$(SIGNOFF) run signoff/$(TOP_NAME)_eco.toml -j $(THREADS)
 flat-timing:
 	$(call layout_script,scripts/flat_timing.tcl)
+flat-timing-eco:
+	FLAT_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)_eco FLAT_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)_eco \
+	  $(call layout_script,scripts/flat_timing.tcl)
+
+# both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco-synth eco-finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-$(SLICE_NAME) || status=1; \
 	$(MAKE) --no-print-directory signoff-$(TOP_NAME) || status=1; \
+	$(MAKE) --no-print-directory signoff-$(SLICE_NAME)-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-$(TOP_NAME)-eco || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-scan || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(SLICE_NAME) $(BUILD)/$(TOP_NAME)
+	rm -rf $(BUILD)/$(SLICE_NAME) $(BUILD)/$(TOP_NAME) $(BUILD)/eco
 
 include ci.mk
 include scripts/checks.mk

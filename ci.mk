@@ -2,7 +2,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top \
-	ci-equivalence-slice ci-equivalence-top ci-floorplan ci-checks-selftest
+	ci-equivalence-slice ci-equivalence-top ci-floorplan ci-checks-selftest ci-eco-bench ci-eco-equivalence
 
 .PHONY: ci $(CI_STEPS)
 
@@ -70,3 +70,11 @@ ci-floorplan:
 # each of the project's own checks refuses its bad input
 ci-checks-selftest:
 	$(MAKE) --no-print-directory checks-selftest
+
+# the ECO revision: its bench at both levels on the patched copy, and its routed slice against the
+# patched RTL
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-bench
+
+ci-eco-equivalence:
+	$(MAKE) --no-print-directory eco-equivalence

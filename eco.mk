@@ -126,3 +126,13 @@ eco-equivalence: eco-sources $(ECO_SLICE)/revision.done
 	printf '%s\n' $(call design_files,$(ECO_SLICE_DESIGN)) > $(ECO_EQUIVALENCE)/rtl.f
 	LAYOUT_ODB=$(ECO_SLICE)/results/5_route.odb LAYOUT_NETLIST=$(ECO_EQUIVALENCE)/last.v $(call layout_script,flow/common/write_netlist.tcl)
 	EQUIVALENCE_REWIRE='$(CI_REWIRE_slice)' $(call prove_equal,$(SLICE_NAME),$(ECO_EQUIVALENCE)/rtl.f,$(ECO_EQUIVALENCE)/last.v,$(ECO_EQUIVALENCE)/work,$(CI_MEMORIES_slice),$(CI_CLOCKS_slice),$(CI_BOXES_slice))
+
+# scan shift through every chain of the revised slice, whose chains took the new flip-flops
+ECO_SCAN := $(ECO_BUILD)/scan
+.PHONY: eco-check-scan
+eco-check-scan: $(CELL_MODELS) $(ECO_SLICE)/finish.done
+	@mkdir -p $(ECO_SCAN)
+	LAYOUT_ODB=$(ECO_SLICE)/results/6_final.odb LAYOUT_NETLIST=$(ECO_SCAN)/$(SLICE_NAME).v \
+	  $(call layout_script,flow/common/write_netlist.tcl) > $(ECO_SCAN)/netlist.log 2>&1
+	$(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(ECO_SCAN)/$(SLICE_NAME).v \
+	  --work $(ECO_SCAN)/work $(SCAN_ARGUMENTS)
