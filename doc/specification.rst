@@ -233,9 +233,31 @@ Clock, power and scan
 
 The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. The ``reg_clk`` tree is local to the register port at the west end.
 
-The top's power grid ends in its M9 straps, which are the block's supply pins under the chip's bumps.
+The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size.
 
-The top's power grid uses M8 and M9 straps that reach each slice's M6 power pins through stacked vias. The top is fed from a bump grid over the block, and its source points model the bumps' positions and size. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, using the macro powers of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64).
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps per rail
+     - Reaches
+   * - M9
+     - 2.0 um wide, every 10.8 um
+     - the bumps
+   * - M8
+     - 2.0 um wide, every 10.8 um
+     - M9
+   * - M7
+     - 0.544 um wide, every 5.44 um
+     - M8, the M6 straps and each slice's M6 supply pins
+   * - M6
+     - 0.288 um wide, every 5.4 um
+     - M5
+   * - M5
+     - 0.216 um wide, every 5.4 um; over each memory 0.12 um wide, every 1.08 um
+     - the M2 and M1 rails and each memory's M4 supply bars
+
+The slices draw most of the current through their M6 supply pins, so the M7 straps stand close enough that no pin carries its current far along M6. The memories' M4 supply bars are 0.096 um wide, so M5 straps cross each of them every 1.08 um. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, using the macro powers of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64).
 
 Each slice has eight scan chains. Each of the top's 16 ``clk`` chains holds two slice chains and a share of the top's own ``clk`` flops, and a 17th chain holds the ``reg_clk`` flops, so no chain mixes clocks and none ends on a synchronizer's first stage. Shift runs at 100 MHz.
 
