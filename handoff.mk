@@ -9,7 +9,7 @@ HANDOFF_CORNERS := slow typical fast
 
 handoff_dir = $(HANDOFF)/$(1)/$(2)
 handoff_layout = $(if $(filter base,$(1)),$(BUILD)/$(2),$(BUILD)/$(1)/$(2))
-handoff_files = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .lef .v _power.v .func.sdc .shift.sdc _pins.txt \
+handoff_files = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .def .lef .v _power.v .func.sdc .shift.sdc _pins.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 # the base's layouts come from the stages above; the slice's views are part of them
@@ -31,6 +31,10 @@ $(call handoff_dir,$(1),$(2))/$(2).gds: $(call handoff_layout,$(1),$(2))/final.g
 	cp $$< $$@
 
 $(call handoff_dir,$(1),$(2))/$(2).v: $(call handoff_layout,$(1),$(2))/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call handoff_dir,$(1),$(2))/$(2).def: $(call handoff_layout,$(1),$(2))/final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
