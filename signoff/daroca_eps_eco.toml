@@ -18,6 +18,9 @@ sdc = ["constraints/daroca_eps.shift.sdc"]
 name = "eps_slice"
 lef = "build/eco/eps_slice/eps_slice.lef"
 gds = "build/eco/eps_slice/final.gds"
+# the revised slice's own whole run, which would otherwise be looked up by the macro's name and
+# found in the base slice's run
+report = "build/signoff/eps_slice_eco/report.json"
 lib = { slow = "build/eco/eps_slice/eps_slice_slow.lib", fast = "build/eco/eps_slice/eps_slice_fast.lib", typical = "build/eco/eps_slice/eps_slice_typical.lib" }
 
 [[macro]]
