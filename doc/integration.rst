@@ -135,28 +135,14 @@ The block assumes the budgets below outside its pins, counted from the mean cloc
      - 4,000
      - 0
 
-The timing models give the block's side of each port at each corner and are the better reference for chip timing. The budgets of ``hdr_ready`` and ``desc_ready`` are not yet met on the base (see "Known weaknesses").
+The timing models give the block's side of each port at each corner and are the better reference for chip timing. Every port budget is met at both levels and in flat timing across them (see the README, section "Targets and results").
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal. Its grid ends in vertical M9 straps, 1.6 um wide at a pitch of 21.6 um per rail, which take the bumps above the block and which the abstract declares as its supply pins.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal. Its grid ends in vertical M9 straps, 2.0 um wide at a pitch of 10.8 um per rail, which take the bumps above the block and which are its supply pins in the DEF, the GDS and the abstract. The straps of the grid below are in the specification, section "Clock, power and scan".
 
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Straps
-     - x of the first strap (um)
-     - y extent (um)
-   * - ``VDD``
-     - 32
-     - 5.48 to 7.08
-     - 5.48 to 331.08
-   * - ``VSS``
-     - 33
-     - 2.28 to 3.88
-     - 2.28 to 327.88
+The ``VDD`` straps are centred at x = 6.28 + 10.8k um and the ``VSS`` straps at x = 3.08 + 10.8k um, each over the full height of the core.
 
 The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, over every other M9 strap of that rail, each 16 um pad feeding its strap at three points. Each slice's own pins are M6 straps, which the top's grid reaches through its M7 straps. The static drop limit of 3% per rail is shared between the levels as follows.
 
@@ -170,11 +156,11 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - not yet measured
+     - 0.60% on each rail in both revisions (runs r13 and r17)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - not yet measured
+     - 1.73% on ``VDD`` and 1.76% on ``VSS`` in both revisions (runs r19 and r20)
 
 The macro powers that the drop budget assumes are 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
@@ -207,7 +193,7 @@ Every flip-flop is a scan flip-flop except the first two stages of each reset sy
      - 469
      - inverted
 
-Each slice has eight chains of 1,152 (even chains) and 1,153 flip-flops (odd chains), which the top joins in pairs. No chain mixes clocks. The SRAM macros are not in the chains.
+Each slice of the base has eight chains of 1,152 (even chains) and 1,153 flip-flops (odd chains), which the top joins in pairs. In the ECO revision each bank's five new control flip-flops join the chain of its other control bits, so slice chains 2 and 3 hold 1,162 and 1,163 flip-flops, and the top's chains that contain them grow by 10. No chain mixes clocks. The SRAM macros are not in the chains.
 
 To shift, hold ``scan_mode``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` high, and pulse ``clk`` and ``reg_clk`` at up to 100 MHz. The project's scan check shifts every chain in simulation with both clocks pulsed together. A capture cycle has ``scan_en`` low. The mode ``shift`` of the constraints times this test, with ``scan_mode`` held at 1 and ``scan_en`` timed as an input with 4.0 ns outside against both clocks. The mode ``func`` holds both test inputs at 0, and the chip must do the same.
 
@@ -234,6 +220,8 @@ and land in ``build/handoff/<revision>/<level>/`` for both levels, ``daroca_eps`
      - Contents
    * - ``<level>.gds``
      - Layout, with the slices and cells merged in and the SRAM cells empty.
+   * - ``<level>.def``
+     - Routed layout database as DEF, with the supply pins.
    * - ``<level>.lef``
      - Abstract: outline, pins, and obstructions over the whole outline on every layer in use.
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -253,8 +241,6 @@ The platform's extraction rules hold one model with no temperature or process va
 
 The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,382 um2 for the top), not of the outline, which the abstract gives.
 
-The top's grid was built without pins, so its routed DEF and GDS have no supply terminal. The abstract, the timing models and the netlist with supply pins declare its M9 straps as the ``VDD`` and ``VSS`` pins. The GDS carries no supply labels at the top level.
-
 The constraints source the sign-off command's SDC helper for ``at_mean_arrival``, which names each budget's clock and reference pin. A tool without that helper needs the two lines replaced by plain ``-clock`` options.
 
 The slice's views are delivered for timing and LVS through the hierarchy. They are the views that the top was built with.
@@ -262,16 +248,17 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Neither level is signed off. The README, section "Targets and results", gives each target against its latest measurement and the run that made it, and the pending list of sign-off (``signoff/pending``) names every open sign-off line with its figures. The hand-off views are read back, but they are not signed off on their own.
+Neither revision is signed off as a whole. Each revision's slice passed its whole sign-off run (runs r13 and r17). Each revision's top passed every check of its whole run that finished, timing, power, static drop, gate-level simulation, equivalence, crossings and routing among them, but failed LVS at the GDS merge, and its DRC did not finish (runs r19 and r20). The README, section "Targets and results", gives each target against its latest measurement and the run that made it, and the pending list of sign-off (``signoff/pending``) names every open line with its figures and cause. The hand-off views are read back, but they are not signed off on their own.
+
+The top's GDS, as the flow merges it, holds each kit cell that the slice's GDS carries with every shape twice, and one via cell (``VIA_VIA45_1_2_58_58``) that the top and the slice draw with different M4 enclosures holds both drawings. Until that is fixed the chip should merge the slice's GDS from ``eps_slice.gds`` of the same revision, with the kit's cells taken from the kit.
 
 Known weaknesses
 ----------------
 
-- No whole sign-off run has passed on the last build of either level. Both levels' power and drop figures wait for the gate-level bench, which failed on the final netlists at ``scan_out`` before the scan outputs were gated with ``scan_mode`` and has not been run whole since.
-- The top misses setup by 3.6 ps at SS in the mode ``func``, from ``hdr_ready`` to the clock-gate enable of ``u_output.g_header[0]``. The router's extraction reads that path about 25 ps better, so its repair round did not reach it.
-- Flat timing across both levels misses setup by 40.0 ps at ``desc_ready`` at SS, with hold met by 5.6 ps at FF. The top's registers stand 29 ps after the slices' on average, and in flat timing the port budgets count from the mean over both levels.
-- The router's own drop analysis at the top, from the same bump points, reads 35 mV worst (5.6%) at the reorder macros, against a 2.0% share. It charges each register file 5.8 mW where the specification assumes 1 mW.
-- The top's first whole run had 8,828 DRC markers in its power grid (M7 width and V6 spacing). The grid was rebuilt, and the deck's rules for those layers find none on the whole die of the last build, but no whole DRC run has passed since.
-- The top's bench from a random start state failed on the synthesized netlist ("header beat with no descriptor waiting"), and the cause is not yet known.
-- The SRAMs are placeholders with typical views only (see "Memories").
-- The top's supply pins exist only in the hand-off views, not in its DEF or GDS (see "Hand-off views").
+- The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
+- The slices' registers stand about 22 ps after the top's on average at SS (655 against 632 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads the pins about 20 ps earlier than the extracted wires. Flat timing passes with this offset.
+- The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. It was run once on a copy with raised margins and routed clean.
+- The frozen check of the ECO revision's top holds it to the base's netlist, because sign-off refuses the base's own final DEF as a start. The ECO top's DEF is a copy of the base's, made by the build.
+- The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
+- Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
+- The bench's check that commits meet packet starts in their acceptance cycle rests on a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently.

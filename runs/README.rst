@@ -116,4 +116,104 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not recorded
 
-``r07`` is recorded in ``signoff.csv`` and, with its failing lines, in the pending list (``signoff/pending``). Its function checks could not run, because the design description named no bench when it started. The bench itself passes at both levels' configurations with coverage and mutants, in the runs that CI makes.
+   * - ``r11``
+     - both
+     - partial sign-off: gate-level runs of run ``r09``'s netlists, before and after the bench's change
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - none
+     - 5,405 and 4,806
+   * - ``r12``
+     - top
+     - rebuilt from synthesis with the header gates and the test muxes; the repair stage on sign-off's extraction
+     - +54.1 (sign-off's extraction)
+     - 0
+     - +11.4
+     - 0
+     - 0 router violations
+     - not recorded
+   * - ``r13``
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +33.7 (func SS)
+     - 0
+     - +10.6 (func FF)
+     - 0
+     - 0
+     - 5,405
+   * - ``r14``
+     - top, and both flat
+     - rebuilt from the tree with delay buffers at the slice clock pins (two tries)
+     - +38.8 (sign-off's extraction); flat +49.6
+     - 0
+     - +12.0; flat +11.2 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+   * - ``r15``
+     - top
+     - whole sign-off, static drop failed (4.68%), stopped in its DRC
+     - +38.8 (func SS)
+     - 0
+     - passed
+     - 0
+     - not finished
+     - not recorded
+   * - ``r16``
+     - top
+     - rebuilt with a denser upper grid; partial run of power and drop (2.69%); a second whole run stopped
+     - +62.3 (sign-off's extraction); flat +54.8
+     - 0
+     - +13.9; flat +11.2 (FF)
+     - 0
+     - not run
+     - not recorded
+   * - ``r17``
+     - ECO slice
+     - whole sign-off, SIGNOFF PASS
+     - +31.8 (func SS)
+     - 0
+     - +10.6 (func FF)
+     - 0
+     - 0
+     - 5,418
+   * - ``r18``
+     - ECO top
+     - whole sign-off, LVS failed on the configuration, stopped in its DRC
+     - passed
+     - 0
+     - passed
+     - 0
+     - not finished
+     - not recorded
+   * - ``r19``
+     - top, and both flat
+     - rebuilt with wider M5, M8 and M9 straps; partial run of power and drop (1.76%); whole sign-off
+     - +25.7 (sign-off's extraction); slack check passed; flat +28.9
+     - 0
+     - +11.7; flat +11.2 (FF)
+     - 0
+     - LVS failed at the GDS merge; stopped in its DRC
+     - not recorded
+   * - ``r20``
+     - ECO top, and both flat
+     - whole sign-off
+     - slack check passed
+     - 0
+     - passed
+     - 0
+     - LVS failed at the GDS merge; stopped in its DRC
+     - not recorded
+   * - ``r21``
+     - both revisions
+     - CI on a clean checkout of commit ``368042a``: 11 passed, 0 failed
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
+``r07`` is recorded in ``signoff.csv``. Its function checks could not run, because the design description named no bench when it started. ``r13`` and ``r17`` are recorded in ``signoff.csv`` too, and each whole run's summary lines are in ``excerpts/``. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing there. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing there. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``.
