@@ -158,14 +158,22 @@ define finish_stage
 $(eval $(call content_key,$(BUILD)/$(1)/finish.key,$(BUILD)/$(1)/results/5_route.odb $(2) $(3),,$(BUILD)/$(1)/closure.done $(4)))
 $(BUILD)/$(1)/finish.done: $(BUILD)/$(1)/finish.key
 	$(call layout_flow,$(1),do-finish)
-	$(call layout_flow,$(1),do-gds)
+	$(call layout_flow,$(1),do-gds $(if $(filter $(TOP_NAME),$(1)),$(TOP_GDS_SETTINGS)))
 	$(call write_defs,$(1),6_final)
 	cp $(BUILD)/$(1)/results/6_final.def $(BUILD)/$(1)/final.def
-	cp $(BUILD)/$(1)/results/6_final.gds $(BUILD)/$(1)/final.gds
+	$(if $(filter $(TOP_NAME),$(1)),$(call merge_block_gds,$(BUILD)/$(1),$(BUILD)/$(SLICE_NAME)/final.gds),cp $(BUILD)/$(1)/results/6_final.gds $(BUILD)/$(1)/final.gds)
 	cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/final.v
 	touch $$@
 $(1)-finish: $(BUILD)/$(1)/finish.done
 endef
+
+# the top's GDS is streamed with the slice's cell empty, and the slice's GDS is put in after: the
+# flow's merge adds the slice's copies of the kit cells, and of via cells that share a name with
+# the top's, to the cells already read, so that each kit cell held every shape twice
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_GDS_SETTINGS = 'GDS_ALLOW_EMPTY=fake.*|$(SLICE_NAME)' ADDITIONAL_GDS=
+merge_block_gds = $(KLAYOUT_PYTHON) scripts/gds_merge_block.py --top-gds $(1)/results/6_final.gds --top $(TOP_NAME) \
+	--block-gds $(2) --block $(SLICE_NAME) --work $(1)/results/block_for_merge.gds --output $(1)/final.gds
 
 SLICE_VIEWS := $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef \
 	$(foreach corner,slow typical fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_$(corner).lib) \
@@ -184,7 +192,7 @@ $(eval $(call cts_stage,$(TOP_NAME),$(call cts_scripts,$(TOP_NAME))))
 $(eval $(call grt_stage,$(TOP_NAME),$(call route_scripts,$(TOP_NAME))))
 $(eval $(call route_stage,$(TOP_NAME),$(call route_scripts,$(TOP_NAME))))
 $(eval $(call closure_stage,$(TOP_NAME)))
-$(eval $(call finish_stage,$(TOP_NAME),$(call finish_scripts,$(TOP_NAME)),$(BUILD)/$(SLICE_NAME)/final.gds,$(BUILD)/$(SLICE_NAME)/finish.done))
+$(eval $(call finish_stage,$(TOP_NAME),$(call finish_scripts,$(TOP_NAME)),$(BUILD)/$(SLICE_NAME)/final.gds scripts/gds_merge_block.py,$(BUILD)/$(SLICE_NAME)/finish.done))
 
 # slice views for the top, from the routed slice with extracted wires; SLICE_VIEW_STAGE=placed
 # writes them from the placement instead, so that the top can start before the slice is routed

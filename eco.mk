@@ -106,13 +106,13 @@ $(ECO_SLICE)/abstract.done: $(ECO_SLICE)/abstract.key
 $(SLICE_NAME)-eco-finish: $(ECO_SLICE)/abstract.done
 
 # the top keeps its base layout and netlist; its GDS takes the revised slice
-$(eval $(call content_key,$(ECO_TOP)/finish.key,$(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_SLICE)/final.gds $(ECO_SLICE)/$(SLICE_NAME).lef flow/$(TOP_NAME)/config.mk,,$(BUILD)/$(TOP_NAME)/finish.done $(ECO_SLICE)/abstract.done))
+$(eval $(call content_key,$(ECO_TOP)/finish.key,$(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_SLICE)/final.gds $(ECO_SLICE)/$(SLICE_NAME).lef flow/$(TOP_NAME)/config.mk scripts/gds_merge_block.py,,$(BUILD)/$(TOP_NAME)/finish.done $(ECO_SLICE)/abstract.done))
 $(ECO_TOP)/finish.done: $(ECO_TOP)/finish.key
 	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs
 	cp $(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_TOP)/results/
-	$(call eco_layout_flow,$(TOP_NAME),do-gds SLICE_VIEWS_DIR=$(CURDIR)/$(ECO_SLICE)) > $(ECO_TOP)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.make.log; exit 1; }
+	$(call eco_layout_flow,$(TOP_NAME),do-gds SLICE_VIEWS_DIR=$(CURDIR)/$(ECO_SLICE) $(TOP_GDS_SETTINGS)) > $(ECO_TOP)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.make.log; exit 1; }
 	cp $(ECO_TOP)/results/6_final.def $(ECO_TOP)/final.def
-	cp $(ECO_TOP)/results/6_final.gds $(ECO_TOP)/final.gds
+	$(call merge_block_gds,$(ECO_TOP),$(ECO_SLICE)/final.gds)
 	cp $(ECO_TOP)/results/6_final.v $(ECO_TOP)/final.v
 	touch $@
 $(TOP_NAME)-eco-finish: $(ECO_TOP)/finish.done
