@@ -248,9 +248,9 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Neither revision is signed off as a whole. Each revision's slice passed its whole sign-off run (runs r13 and r17). Each revision's top passed every check of its whole run that finished, timing, power, static drop, gate-level simulation, equivalence, crossings and routing among them, but failed LVS at the GDS merge, and its DRC did not finish (runs r19 and r20). The README, section "Targets and results", gives each target against its latest measurement and the run that made it, and the pending list of sign-off (``signoff/pending``) names every open line with its figures and cause. The hand-off views are read back, but they are not signed off on their own.
+Neither revision is signed off as a whole. Each revision's slice passed its whole sign-off run (runs r13 and r17). Each revision's top passed every check of its whole run that finished (runs r19 and r20; timing, power, equivalence, crossings and the bench in both, and gate-level simulation, mutants, routing and static drop in r20, on the same top layout), and LVS passed on both tops after a fix to the GDS merge (run r22). No whole run of either top has finished its DRC with the final grid. The README, section "Targets and results", gives each target against its latest measurement and the run that made it. The hand-off views are read back, but they are not signed off on their own.
 
-The top's GDS, as the flow merges it, holds each kit cell that the slice's GDS carries with every shape twice, and one via cell (``VIA_VIA45_1_2_58_58``) that the top and the slice draw with different M4 enclosures holds both drawings. Until that is fixed the chip should merge the slice's GDS from ``eps_slice.gds`` of the same revision, with the kit's cells taken from the kit.
+The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
 Known weaknesses
 ----------------
@@ -258,6 +258,7 @@ Known weaknesses
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
 - The slices' registers stand about 22 ps after the top's on average at SS (655 against 632 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads the pins about 20 ps earlier than the extracted wires. Flat timing passes with this offset.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. It was run once on a copy with raised margins and routed clean.
+- No whole sign-off run of the top has finished its DRC with the final grid in either revision. The deck's rules on the grid were clean on the grid of run r09, and the grid has since changed its pitches and widths.
 - The frozen check of the ECO revision's top holds it to the base's netlist, because sign-off refuses the base's own final DEF as a start. The ECO top's DEF is a copy of the base's, made by the build.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.

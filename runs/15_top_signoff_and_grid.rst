@@ -92,3 +92,10 @@ both drawings. Run ``r15``, on the earlier grid with the same merge, passed this
 did is not known. The run was stopped in its DRC, 8 of 490 windows in, when the session's time ran
 out; a first start of it had been stopped by the machine's memory limit. Its summary lines are in
 ``excerpts/daroca_eps_r19.txt``.
+
+Run ``r22``: the top's GDS is now streamed with the slice's cell empty, and
+``scripts/gds_merge_block.py`` renames the top's 7 cells that share a name with the slice's own
+cells, takes each kit cell once and reads the slice's GDS in. The slice's cell in each revision's
+top then holds the same 218 cells as the slice's own GDS, with the same count and extent of shapes
+on each layer of each. Partial runs of LVS passed on both revisions' tops (7 of 7 items each). No
+whole run with the final GDS and grid has finished its DRC.
