@@ -215,5 +215,23 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - 0
      - none
      - not recorded
+   * - ``r22``
+     - both tops
+     - the GDS merge fixed; partial runs of LVS on both revisions' tops, both passing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - LVS passes; DRC not run
+     - not recorded
+   * - ``r23``
+     - both revisions
+     - CI on a clean checkout of commit ``c2b012a`` (the code of ``19ed774``): 11 passed, 0 failed
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
 
 ``r07`` is recorded in ``signoff.csv``. Its function checks could not run, because the design description named no bench when it started. ``r13`` and ``r17`` are recorded in ``signoff.csv`` too, and each whole run's summary lines are in ``excerpts/``. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing there. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing there. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``.
