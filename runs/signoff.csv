@@ -25,3 +25,18 @@ eps_slice,setup_slack_ns,0.033745
 eps_slice,synth_cells,21768
 eps_slice,timed_endpoints,49883
 eps_slice,wire_length_um,323013
+eps_slice_eco,bench_entries_per_cycle,4
+eps_slice_eco,bench_long_list_drop_cycles,241
+eps_slice_eco,cell_area_um2,5418.25
+eps_slice_eco,core_area_um2,30516.8
+eps_slice_eco,die_area_um2,31316.4
+eps_slice_eco,eco_cells,74
+eps_slice_eco,excepted_endpoints,0
+eps_slice_eco,exceptions,3
+eps_slice_eco,hold_slack_ns,0.010609
+eps_slice_eco,period_ns,0.952
+eps_slice_eco,power_mw,85.2525
+eps_slice_eco,setup_slack_ns,0.031803
+eps_slice_eco,synth_cells,21784
+eps_slice_eco,timed_endpoints,49983
+eps_slice_eco,wire_length_um,324626
