@@ -99,3 +99,9 @@ cells, takes each kit cell once and reads the slice's GDS in. The slice's cell i
 top then holds the same 218 cells as the slice's own GDS, with the same count and extent of shapes
 on each layer of each. Partial runs of LVS passed on both revisions' tops (7 of 7 items each). No
 whole run with the final GDS and grid has finished its DRC.
+
+A DRC-only run on the final top was started in the last minutes of the session and stopped with
+it, after about 40 of its 490 windows. Those windows held markers of V7.M8.AUX.2 and V6.M7.AUX.2,
+which run ``r09``'s record counts among the via-array markers that stock blocks carry too, and
+4 of M3.W.1 and 1 of GATE.ACTIVE.S.4, which the slice's own run did not show. Whether sign-off
+counts these last two as the stock blocks' was not established, so the top's DRC stays open.
