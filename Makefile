@@ -6,6 +6,8 @@ SIGNOFF ?= signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 THREADS ?= 8
+# sign-off's own jobs; its DRC windows are the longest part of a top's run and gain from more
+SIGNOFF_JOBS ?= $(THREADS)
 PYTHON ?= python3
 
 SLICE_NAME := eps_slice
@@ -229,13 +231,13 @@ images: place
 # sign-off of every level from a clean build, then flat timing across the hierarchy and the
 # floorplan checks
 signoff-$(SLICE_NAME): $(SLICE_NAME)-finish
-	$(SIGNOFF) run signoff/$(SLICE_NAME).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(SLICE_NAME).toml -j $(SIGNOFF_JOBS) --record
 signoff-$(TOP_NAME): $(TOP_NAME)-finish
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --record
 signoff-$(SLICE_NAME)-eco: $(SLICE_NAME)-eco-finish
-	$(SIGNOFF) run signoff/$(SLICE_NAME)_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(SLICE_NAME)_eco.toml -j $(SIGNOFF_JOBS) --record
 signoff-$(TOP_NAME)-eco: $(TOP_NAME)-eco-finish
-	$(SIGNOFF) run signoff/$(TOP_NAME)_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP_NAME)_eco.toml -j $(SIGNOFF_JOBS) --record
 flat-timing:
 	$(call layout_script,scripts/flat_timing.tcl)
 flat-timing-eco:
