@@ -156,11 +156,11 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.60% on each rail in both revisions (runs r13 and r17)
+     - 0.60% on ``VDD`` and 0.58% on ``VSS`` in both revisions (run r24)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.73% on ``VDD`` and 1.76% on ``VSS`` in both revisions (runs r19 and r20)
+     - 1.73% on ``VDD`` and 1.76% on ``VSS`` in both revisions (run r24)
 
 The macro powers that the drop budget assumes are 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
@@ -248,7 +248,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Neither revision is signed off as a whole. Each revision's slice passed its whole sign-off run (runs r13 and r17). Each revision's top passed every check of its whole run that finished (runs r19 and r20; timing, power, equivalence, crossings and the bench in both, and gate-level simulation, mutants, routing and static drop in r20, on the same top layout), and LVS passed on both tops after a fix to the GDS merge (run r22). No whole run of either top has finished its DRC with the final grid. The README, section "Targets and results", gives each target against its latest measurement and the run that made it. The hand-off views are read back, but they are not signed off on their own.
+Both revisions are signed off at both levels. One ``make signoff`` on a clean checkout (run r24, commit ``fef9a6f``, whose code release 1.0 carries) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 490 of its 2,450 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. The README, section "Targets and results", gives each target against the run's figure. The hand-off views are read back, but they are not signed off on their own.
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -258,7 +258,8 @@ Known weaknesses
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
 - The slices' registers stand about 22 ps after the top's on average at SS (655 against 632 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads the pins about 20 ps earlier than the extracted wires. Flat timing passes with this offset.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. It was run once on a copy with raised margins and routed clean.
-- No whole sign-off run of the top has finished its DRC with the final grid in either revision. The deck's rules on the grid were clean on the grid of run r09, and the grid has since changed its pitches and widths.
+- The top's setup margin at ``hdr_ready`` is 6.4 ps at SS in both revisions: the path runs from the port into the enable of the first header clock gate, whose clock comes early, and sign-off times the port from a register whose clock shares the tree's first seven levels with the gate's, with no common-path credit. A source that drives ``hdr_ready`` later than the budget of 430 ps after the mean clock arrival breaks it.
+- The closure stage's slack is an estimate of sign-off's, not a copy: its port budgets keep the reference registers that the tree stage chose on estimated wires, and it read +25.7 ps at the top and +18.6 ps at the slice where sign-off reads +6.4 and +33.7 ps. Sourcing the level's SDC again in that session, with two corners loaded, chose other registers again and was not kept.
 - The frozen check of the ECO revision's top holds it to the base's netlist, because sign-off refuses the base's own final DEF as a start. The ECO top's DEF is a copy of the base's, made by the build.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.

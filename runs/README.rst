@@ -234,4 +234,14 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not recorded
 
-``r07`` is recorded in ``signoff.csv``. Its function checks could not run, because the design description named no bench when it started. ``r13`` and ``r17`` are recorded in ``signoff.csv`` too, and each whole run's summary lines are in ``excerpts/``. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing there. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing there. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``.
+   * - ``r24``
+     - both revisions, both levels
+     - ``make signoff`` on a clean checkout of commit ``fef9a6f``: SIGNOFF PASS at all four configurations, flat timing and own checks passed
+     - slice +33.7, top +6.4, ECO slice +31.8, ECO top +6.4 (func SS); flat +28.9 and +28.2
+     - 0
+     - slice +10.6, top +11.6, ECO slice +10.6, ECO top +11.6 (func FF); flat +11.2
+     - 0
+     - 0 beyond the stock rules at every level; top 490 of 2,450 windows
+     - 5,405 and 4,218
+
+``r24`` is the run of record: ``signoff.csv`` holds its figures for all four configurations, written by ``--record``, and ``excerpts/*_r24.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
