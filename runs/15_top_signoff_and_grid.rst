@@ -106,4 +106,4 @@ which run ``r09``'s record counts among the via-array markers that stock blocks 
 4 of M3.W.1 and 1 of GATE.ACTIVE.S.4, which the slice's own run did not show. Whether sign-off
 counts these last two as the stock blocks' was not established, so the top's DRC stays open.
 
-Run ``r24``'s record settles these markers: they lie in the margins of the windows that the deck is given, and the whole run counted none beyond the stock rules.
+Run ``r24``'s record settles these markers: the M3.W.1 markers lie in the margins of the windows that the deck is given, GATE.ACTIVE.S.4 is one of the stock rules, and the whole run counted no marker beyond the stock rules.
