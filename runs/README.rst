@@ -244,4 +244,14 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - 0 beyond the stock rules at every level; top 490 of 2,450 windows
      - 5,405 and 4,218
 
+   * - ``r25``
+     - both revisions
+     - CI on a clean checkout of commit ``2a1dc31`` (the code of ``fef9a6f``): 11 passed, 0 failed, in 26 minutes
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
 ``r24`` is the run of record: ``signoff.csv`` holds its figures for all four configurations, written by ``--record``, and ``excerpts/*_r24.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
