@@ -75,4 +75,4 @@ min = 3.96
 
 [[goal]]
 figure = "die_area_um2"
-max = 242208                   # 696 x 348 um, the 2:1 outline at RTL freeze
+max = 215168                   # 656 x 328 um, the 2:1 outline of release 1.1 (release 1.0: 696 x 348 um)
