@@ -163,7 +163,8 @@ if {$level eq "eps_slice"} {
 } else {
     set width [um [$die dx]]
     set height [um [$die dy]]
-    verdict outline [expr {abs($width - 696.0) < 0.01 && abs($height - 348.0) < 0.01}] [format "die %.2f x %.2f um" $width $height]
+    # the specification's outline of release 1.1
+    verdict outline [expr {abs($width - 656.0) < 0.01 && abs($height - 328.0) < 0.01}] [format "die %.2f x %.2f um, wanted 656 x 328" $width $height]
 }
 
 # routing layers
@@ -382,6 +383,22 @@ if {$level eq "eps_slice"} {
         set previous $box
     }
     verdict slice_row [expr {[llength $slices] == 4 && !$faults}] "[llength $slices] slices, $faults faults in order, edge or channel"
+    # next-hop banks at the east end of the slice row, at its south end: east of slice 3, none
+    # lower than the row's bottom, all within the row's lower half
+    set row_box [[lindex $slices 3 1] getBBox]
+    set row_bottom [$row_box yMin]
+    set row_middle [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    set banks 0
+    set faults 0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        incr banks
+        set box [$inst getBBox]
+        if {[$box xMin] < [$row_box xMax] || [$box yMin] < $row_bottom - 1 || [$box yMax] > $row_middle} {
+            incr faults
+        }
+    }
+    verdict nexthop_banks [expr {$banks == 4 && !$faults}] "$banks banks, $faults outside the east end of the slice row's lower half"
     set one [[lindex $slices 1 1] getBBox]
     set two [[lindex $slices 2 1] getBBox]
     set clock [pin_x clk]

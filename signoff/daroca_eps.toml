@@ -77,141 +77,136 @@ from = ["u_regport.g_staged*.u_word.q", "u_regport.u_commit.q"]
 gated_by = ["u_commit.u_request_sync.q"]
 reason = "staging and commit words stay unchanged while the request is high, and the core reads them only after its request synchronizer"
 
-# bumps over the block: each rail's bumps stand 43.2 um apart on a staggered grid, over every other
-# M9 strap of that rail, and each 16 um pad feeds its strap at three points
+# bumps over the block, written by scripts/bump_map.py from the die in flow/daroca_eps/config.mk;
+# each rail's bumps stand 43.2 um apart on a staggered grid over every other M9 strap of that
+# rail, rows from 10.8 um, and each 16 um pad feeds its strap at three points
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 6.28, 15.6], ["M9", 6.28, 21.6], ["M9", 6.28, 27.6], ["M9", 49.48, 15.6], ["M9", 49.48, 21.6], ["M9", 49.48, 27.6],
-    ["M9", 92.68, 15.6], ["M9", 92.68, 21.6], ["M9", 92.68, 27.6], ["M9", 135.88, 15.6], ["M9", 135.88, 21.6], ["M9", 135.88, 27.6],
-    ["M9", 179.08, 15.6], ["M9", 179.08, 21.6], ["M9", 179.08, 27.6], ["M9", 222.28, 15.6], ["M9", 222.28, 21.6], ["M9", 222.28, 27.6],
-    ["M9", 265.48, 15.6], ["M9", 265.48, 21.6], ["M9", 265.48, 27.6], ["M9", 308.68, 15.6], ["M9", 308.68, 21.6], ["M9", 308.68, 27.6],
-    ["M9", 351.88, 15.6], ["M9", 351.88, 21.6], ["M9", 351.88, 27.6], ["M9", 395.08, 15.6], ["M9", 395.08, 21.6], ["M9", 395.08, 27.6],
-    ["M9", 438.28, 15.6], ["M9", 438.28, 21.6], ["M9", 438.28, 27.6], ["M9", 481.48, 15.6], ["M9", 481.48, 21.6], ["M9", 481.48, 27.6],
-    ["M9", 524.68, 15.6], ["M9", 524.68, 21.6], ["M9", 524.68, 27.6], ["M9", 567.88, 15.6], ["M9", 567.88, 21.6], ["M9", 567.88, 27.6],
-    ["M9", 611.08, 15.6], ["M9", 611.08, 21.6], ["M9", 611.08, 27.6], ["M9", 654.28, 15.6], ["M9", 654.28, 21.6], ["M9", 654.28, 27.6],
-    ["M9", 27.88, 58.8], ["M9", 27.88, 64.8], ["M9", 27.88, 70.8], ["M9", 71.08, 58.8], ["M9", 71.08, 64.8], ["M9", 71.08, 70.8],
-    ["M9", 114.28, 58.8], ["M9", 114.28, 64.8], ["M9", 114.28, 70.8], ["M9", 157.48, 58.8], ["M9", 157.48, 64.8], ["M9", 157.48, 70.8],
-    ["M9", 200.68, 58.8], ["M9", 200.68, 64.8], ["M9", 200.68, 70.8], ["M9", 243.88, 58.8], ["M9", 243.88, 64.8], ["M9", 243.88, 70.8],
-    ["M9", 287.08, 58.8], ["M9", 287.08, 64.8], ["M9", 287.08, 70.8], ["M9", 330.28, 58.8], ["M9", 330.28, 64.8], ["M9", 330.28, 70.8],
-    ["M9", 373.48, 58.8], ["M9", 373.48, 64.8], ["M9", 373.48, 70.8], ["M9", 416.68, 58.8], ["M9", 416.68, 64.8], ["M9", 416.68, 70.8],
-    ["M9", 459.88, 58.8], ["M9", 459.88, 64.8], ["M9", 459.88, 70.8], ["M9", 503.08, 58.8], ["M9", 503.08, 64.8], ["M9", 503.08, 70.8],
-    ["M9", 546.28, 58.8], ["M9", 546.28, 64.8], ["M9", 546.28, 70.8], ["M9", 589.48, 58.8], ["M9", 589.48, 64.8], ["M9", 589.48, 70.8],
-    ["M9", 632.68, 58.8], ["M9", 632.68, 64.8], ["M9", 632.68, 70.8], ["M9", 675.88, 58.8], ["M9", 675.88, 64.8], ["M9", 675.88, 70.8],
-    ["M9", 6.28, 102.0], ["M9", 6.28, 108.0], ["M9", 6.28, 114.0], ["M9", 49.48, 102.0], ["M9", 49.48, 108.0], ["M9", 49.48, 114.0],
-    ["M9", 92.68, 102.0], ["M9", 92.68, 108.0], ["M9", 92.68, 114.0], ["M9", 135.88, 102.0], ["M9", 135.88, 108.0], ["M9", 135.88, 114.0],
-    ["M9", 179.08, 102.0], ["M9", 179.08, 108.0], ["M9", 179.08, 114.0], ["M9", 222.28, 102.0], ["M9", 222.28, 108.0], ["M9", 222.28, 114.0],
-    ["M9", 265.48, 102.0], ["M9", 265.48, 108.0], ["M9", 265.48, 114.0], ["M9", 308.68, 102.0], ["M9", 308.68, 108.0], ["M9", 308.68, 114.0],
-    ["M9", 351.88, 102.0], ["M9", 351.88, 108.0], ["M9", 351.88, 114.0], ["M9", 395.08, 102.0], ["M9", 395.08, 108.0], ["M9", 395.08, 114.0],
-    ["M9", 438.28, 102.0], ["M9", 438.28, 108.0], ["M9", 438.28, 114.0], ["M9", 481.48, 102.0], ["M9", 481.48, 108.0], ["M9", 481.48, 114.0],
-    ["M9", 524.68, 102.0], ["M9", 524.68, 108.0], ["M9", 524.68, 114.0], ["M9", 567.88, 102.0], ["M9", 567.88, 108.0], ["M9", 567.88, 114.0],
-    ["M9", 611.08, 102.0], ["M9", 611.08, 108.0], ["M9", 611.08, 114.0], ["M9", 654.28, 102.0], ["M9", 654.28, 108.0], ["M9", 654.28, 114.0],
-    ["M9", 27.88, 145.2], ["M9", 27.88, 151.2], ["M9", 27.88, 157.2], ["M9", 71.08, 145.2], ["M9", 71.08, 151.2], ["M9", 71.08, 157.2],
-    ["M9", 114.28, 145.2], ["M9", 114.28, 151.2], ["M9", 114.28, 157.2], ["M9", 157.48, 145.2], ["M9", 157.48, 151.2], ["M9", 157.48, 157.2],
-    ["M9", 200.68, 145.2], ["M9", 200.68, 151.2], ["M9", 200.68, 157.2], ["M9", 243.88, 145.2], ["M9", 243.88, 151.2], ["M9", 243.88, 157.2],
-    ["M9", 287.08, 145.2], ["M9", 287.08, 151.2], ["M9", 287.08, 157.2], ["M9", 330.28, 145.2], ["M9", 330.28, 151.2], ["M9", 330.28, 157.2],
-    ["M9", 373.48, 145.2], ["M9", 373.48, 151.2], ["M9", 373.48, 157.2], ["M9", 416.68, 145.2], ["M9", 416.68, 151.2], ["M9", 416.68, 157.2],
-    ["M9", 459.88, 145.2], ["M9", 459.88, 151.2], ["M9", 459.88, 157.2], ["M9", 503.08, 145.2], ["M9", 503.08, 151.2], ["M9", 503.08, 157.2],
-    ["M9", 546.28, 145.2], ["M9", 546.28, 151.2], ["M9", 546.28, 157.2], ["M9", 589.48, 145.2], ["M9", 589.48, 151.2], ["M9", 589.48, 157.2],
-    ["M9", 632.68, 145.2], ["M9", 632.68, 151.2], ["M9", 632.68, 157.2], ["M9", 675.88, 145.2], ["M9", 675.88, 151.2], ["M9", 675.88, 157.2],
-    ["M9", 6.28, 188.4], ["M9", 6.28, 194.4], ["M9", 6.28, 200.4], ["M9", 49.48, 188.4], ["M9", 49.48, 194.4], ["M9", 49.48, 200.4],
-    ["M9", 92.68, 188.4], ["M9", 92.68, 194.4], ["M9", 92.68, 200.4], ["M9", 135.88, 188.4], ["M9", 135.88, 194.4], ["M9", 135.88, 200.4],
-    ["M9", 179.08, 188.4], ["M9", 179.08, 194.4], ["M9", 179.08, 200.4], ["M9", 222.28, 188.4], ["M9", 222.28, 194.4], ["M9", 222.28, 200.4],
-    ["M9", 265.48, 188.4], ["M9", 265.48, 194.4], ["M9", 265.48, 200.4], ["M9", 308.68, 188.4], ["M9", 308.68, 194.4], ["M9", 308.68, 200.4],
-    ["M9", 351.88, 188.4], ["M9", 351.88, 194.4], ["M9", 351.88, 200.4], ["M9", 395.08, 188.4], ["M9", 395.08, 194.4], ["M9", 395.08, 200.4],
-    ["M9", 438.28, 188.4], ["M9", 438.28, 194.4], ["M9", 438.28, 200.4], ["M9", 481.48, 188.4], ["M9", 481.48, 194.4], ["M9", 481.48, 200.4],
-    ["M9", 524.68, 188.4], ["M9", 524.68, 194.4], ["M9", 524.68, 200.4], ["M9", 567.88, 188.4], ["M9", 567.88, 194.4], ["M9", 567.88, 200.4],
-    ["M9", 611.08, 188.4], ["M9", 611.08, 194.4], ["M9", 611.08, 200.4], ["M9", 654.28, 188.4], ["M9", 654.28, 194.4], ["M9", 654.28, 200.4],
-    ["M9", 27.88, 231.6], ["M9", 27.88, 237.6], ["M9", 27.88, 243.6], ["M9", 71.08, 231.6], ["M9", 71.08, 237.6], ["M9", 71.08, 243.6],
-    ["M9", 114.28, 231.6], ["M9", 114.28, 237.6], ["M9", 114.28, 243.6], ["M9", 157.48, 231.6], ["M9", 157.48, 237.6], ["M9", 157.48, 243.6],
-    ["M9", 200.68, 231.6], ["M9", 200.68, 237.6], ["M9", 200.68, 243.6], ["M9", 243.88, 231.6], ["M9", 243.88, 237.6], ["M9", 243.88, 243.6],
-    ["M9", 287.08, 231.6], ["M9", 287.08, 237.6], ["M9", 287.08, 243.6], ["M9", 330.28, 231.6], ["M9", 330.28, 237.6], ["M9", 330.28, 243.6],
-    ["M9", 373.48, 231.6], ["M9", 373.48, 237.6], ["M9", 373.48, 243.6], ["M9", 416.68, 231.6], ["M9", 416.68, 237.6], ["M9", 416.68, 243.6],
-    ["M9", 459.88, 231.6], ["M9", 459.88, 237.6], ["M9", 459.88, 243.6], ["M9", 503.08, 231.6], ["M9", 503.08, 237.6], ["M9", 503.08, 243.6],
-    ["M9", 546.28, 231.6], ["M9", 546.28, 237.6], ["M9", 546.28, 243.6], ["M9", 589.48, 231.6], ["M9", 589.48, 237.6], ["M9", 589.48, 243.6],
-    ["M9", 632.68, 231.6], ["M9", 632.68, 237.6], ["M9", 632.68, 243.6], ["M9", 675.88, 231.6], ["M9", 675.88, 237.6], ["M9", 675.88, 243.6],
-    ["M9", 6.28, 274.8], ["M9", 6.28, 280.8], ["M9", 6.28, 286.8], ["M9", 49.48, 274.8], ["M9", 49.48, 280.8], ["M9", 49.48, 286.8],
-    ["M9", 92.68, 274.8], ["M9", 92.68, 280.8], ["M9", 92.68, 286.8], ["M9", 135.88, 274.8], ["M9", 135.88, 280.8], ["M9", 135.88, 286.8],
-    ["M9", 179.08, 274.8], ["M9", 179.08, 280.8], ["M9", 179.08, 286.8], ["M9", 222.28, 274.8], ["M9", 222.28, 280.8], ["M9", 222.28, 286.8],
-    ["M9", 265.48, 274.8], ["M9", 265.48, 280.8], ["M9", 265.48, 286.8], ["M9", 308.68, 274.8], ["M9", 308.68, 280.8], ["M9", 308.68, 286.8],
-    ["M9", 351.88, 274.8], ["M9", 351.88, 280.8], ["M9", 351.88, 286.8], ["M9", 395.08, 274.8], ["M9", 395.08, 280.8], ["M9", 395.08, 286.8],
-    ["M9", 438.28, 274.8], ["M9", 438.28, 280.8], ["M9", 438.28, 286.8], ["M9", 481.48, 274.8], ["M9", 481.48, 280.8], ["M9", 481.48, 286.8],
-    ["M9", 524.68, 274.8], ["M9", 524.68, 280.8], ["M9", 524.68, 286.8], ["M9", 567.88, 274.8], ["M9", 567.88, 280.8], ["M9", 567.88, 286.8],
-    ["M9", 611.08, 274.8], ["M9", 611.08, 280.8], ["M9", 611.08, 286.8], ["M9", 654.28, 274.8], ["M9", 654.28, 280.8], ["M9", 654.28, 286.8],
-    ["M9", 27.88, 318.0], ["M9", 27.88, 324.0], ["M9", 27.88, 330.0], ["M9", 71.08, 318.0], ["M9", 71.08, 324.0], ["M9", 71.08, 330.0],
-    ["M9", 114.28, 318.0], ["M9", 114.28, 324.0], ["M9", 114.28, 330.0], ["M9", 157.48, 318.0], ["M9", 157.48, 324.0], ["M9", 157.48, 330.0],
-    ["M9", 200.68, 318.0], ["M9", 200.68, 324.0], ["M9", 200.68, 330.0], ["M9", 243.88, 318.0], ["M9", 243.88, 324.0], ["M9", 243.88, 330.0],
-    ["M9", 287.08, 318.0], ["M9", 287.08, 324.0], ["M9", 287.08, 330.0], ["M9", 330.28, 318.0], ["M9", 330.28, 324.0], ["M9", 330.28, 330.0],
-    ["M9", 373.48, 318.0], ["M9", 373.48, 324.0], ["M9", 373.48, 330.0], ["M9", 416.68, 318.0], ["M9", 416.68, 324.0], ["M9", 416.68, 330.0],
-    ["M9", 459.88, 318.0], ["M9", 459.88, 324.0], ["M9", 459.88, 330.0], ["M9", 503.08, 318.0], ["M9", 503.08, 324.0], ["M9", 503.08, 330.0],
-    ["M9", 546.28, 318.0], ["M9", 546.28, 324.0], ["M9", 546.28, 330.0], ["M9", 589.48, 318.0], ["M9", 589.48, 324.0], ["M9", 589.48, 330.0],
-    ["M9", 632.68, 318.0], ["M9", 632.68, 324.0], ["M9", 632.68, 330.0], ["M9", 675.88, 318.0], ["M9", 675.88, 324.0], ["M9", 675.88, 330.0],
+    ["M9", 6.28, 4.8], ["M9", 6.28, 10.8], ["M9", 6.28, 16.8], ["M9", 49.48, 4.8], ["M9", 49.48, 10.8], ["M9", 49.48, 16.8],
+    ["M9", 92.68, 4.8], ["M9", 92.68, 10.8], ["M9", 92.68, 16.8], ["M9", 135.88, 4.8], ["M9", 135.88, 10.8], ["M9", 135.88, 16.8],
+    ["M9", 179.08, 4.8], ["M9", 179.08, 10.8], ["M9", 179.08, 16.8], ["M9", 222.28, 4.8], ["M9", 222.28, 10.8], ["M9", 222.28, 16.8],
+    ["M9", 265.48, 4.8], ["M9", 265.48, 10.8], ["M9", 265.48, 16.8], ["M9", 308.68, 4.8], ["M9", 308.68, 10.8], ["M9", 308.68, 16.8],
+    ["M9", 351.88, 4.8], ["M9", 351.88, 10.8], ["M9", 351.88, 16.8], ["M9", 395.08, 4.8], ["M9", 395.08, 10.8], ["M9", 395.08, 16.8],
+    ["M9", 438.28, 4.8], ["M9", 438.28, 10.8], ["M9", 438.28, 16.8], ["M9", 481.48, 4.8], ["M9", 481.48, 10.8], ["M9", 481.48, 16.8],
+    ["M9", 524.68, 4.8], ["M9", 524.68, 10.8], ["M9", 524.68, 16.8], ["M9", 567.88, 4.8], ["M9", 567.88, 10.8], ["M9", 567.88, 16.8],
+    ["M9", 611.08, 4.8], ["M9", 611.08, 10.8], ["M9", 611.08, 16.8], ["M9", 654.28, 4.8], ["M9", 654.28, 10.8], ["M9", 654.28, 16.8],
+    ["M9", 27.88, 48.0], ["M9", 27.88, 54.0], ["M9", 27.88, 60.0], ["M9", 71.08, 48.0], ["M9", 71.08, 54.0], ["M9", 71.08, 60.0],
+    ["M9", 114.28, 48.0], ["M9", 114.28, 54.0], ["M9", 114.28, 60.0], ["M9", 157.48, 48.0], ["M9", 157.48, 54.0], ["M9", 157.48, 60.0],
+    ["M9", 200.68, 48.0], ["M9", 200.68, 54.0], ["M9", 200.68, 60.0], ["M9", 243.88, 48.0], ["M9", 243.88, 54.0], ["M9", 243.88, 60.0],
+    ["M9", 287.08, 48.0], ["M9", 287.08, 54.0], ["M9", 287.08, 60.0], ["M9", 330.28, 48.0], ["M9", 330.28, 54.0], ["M9", 330.28, 60.0],
+    ["M9", 373.48, 48.0], ["M9", 373.48, 54.0], ["M9", 373.48, 60.0], ["M9", 416.68, 48.0], ["M9", 416.68, 54.0], ["M9", 416.68, 60.0],
+    ["M9", 459.88, 48.0], ["M9", 459.88, 54.0], ["M9", 459.88, 60.0], ["M9", 503.08, 48.0], ["M9", 503.08, 54.0], ["M9", 503.08, 60.0],
+    ["M9", 546.28, 48.0], ["M9", 546.28, 54.0], ["M9", 546.28, 60.0], ["M9", 589.48, 48.0], ["M9", 589.48, 54.0], ["M9", 589.48, 60.0],
+    ["M9", 632.68, 48.0], ["M9", 632.68, 54.0], ["M9", 632.68, 60.0], ["M9", 6.28, 91.2], ["M9", 6.28, 97.2], ["M9", 6.28, 103.2],
+    ["M9", 49.48, 91.2], ["M9", 49.48, 97.2], ["M9", 49.48, 103.2], ["M9", 92.68, 91.2], ["M9", 92.68, 97.2], ["M9", 92.68, 103.2],
+    ["M9", 135.88, 91.2], ["M9", 135.88, 97.2], ["M9", 135.88, 103.2], ["M9", 179.08, 91.2], ["M9", 179.08, 97.2], ["M9", 179.08, 103.2],
+    ["M9", 222.28, 91.2], ["M9", 222.28, 97.2], ["M9", 222.28, 103.2], ["M9", 265.48, 91.2], ["M9", 265.48, 97.2], ["M9", 265.48, 103.2],
+    ["M9", 308.68, 91.2], ["M9", 308.68, 97.2], ["M9", 308.68, 103.2], ["M9", 351.88, 91.2], ["M9", 351.88, 97.2], ["M9", 351.88, 103.2],
+    ["M9", 395.08, 91.2], ["M9", 395.08, 97.2], ["M9", 395.08, 103.2], ["M9", 438.28, 91.2], ["M9", 438.28, 97.2], ["M9", 438.28, 103.2],
+    ["M9", 481.48, 91.2], ["M9", 481.48, 97.2], ["M9", 481.48, 103.2], ["M9", 524.68, 91.2], ["M9", 524.68, 97.2], ["M9", 524.68, 103.2],
+    ["M9", 567.88, 91.2], ["M9", 567.88, 97.2], ["M9", 567.88, 103.2], ["M9", 611.08, 91.2], ["M9", 611.08, 97.2], ["M9", 611.08, 103.2],
+    ["M9", 654.28, 91.2], ["M9", 654.28, 97.2], ["M9", 654.28, 103.2], ["M9", 27.88, 134.4], ["M9", 27.88, 140.4], ["M9", 27.88, 146.4],
+    ["M9", 71.08, 134.4], ["M9", 71.08, 140.4], ["M9", 71.08, 146.4], ["M9", 114.28, 134.4], ["M9", 114.28, 140.4], ["M9", 114.28, 146.4],
+    ["M9", 157.48, 134.4], ["M9", 157.48, 140.4], ["M9", 157.48, 146.4], ["M9", 200.68, 134.4], ["M9", 200.68, 140.4], ["M9", 200.68, 146.4],
+    ["M9", 243.88, 134.4], ["M9", 243.88, 140.4], ["M9", 243.88, 146.4], ["M9", 287.08, 134.4], ["M9", 287.08, 140.4], ["M9", 287.08, 146.4],
+    ["M9", 330.28, 134.4], ["M9", 330.28, 140.4], ["M9", 330.28, 146.4], ["M9", 373.48, 134.4], ["M9", 373.48, 140.4], ["M9", 373.48, 146.4],
+    ["M9", 416.68, 134.4], ["M9", 416.68, 140.4], ["M9", 416.68, 146.4], ["M9", 459.88, 134.4], ["M9", 459.88, 140.4], ["M9", 459.88, 146.4],
+    ["M9", 503.08, 134.4], ["M9", 503.08, 140.4], ["M9", 503.08, 146.4], ["M9", 546.28, 134.4], ["M9", 546.28, 140.4], ["M9", 546.28, 146.4],
+    ["M9", 589.48, 134.4], ["M9", 589.48, 140.4], ["M9", 589.48, 146.4], ["M9", 632.68, 134.4], ["M9", 632.68, 140.4], ["M9", 632.68, 146.4],
+    ["M9", 6.28, 177.6], ["M9", 6.28, 183.6], ["M9", 6.28, 189.6], ["M9", 49.48, 177.6], ["M9", 49.48, 183.6], ["M9", 49.48, 189.6],
+    ["M9", 92.68, 177.6], ["M9", 92.68, 183.6], ["M9", 92.68, 189.6], ["M9", 135.88, 177.6], ["M9", 135.88, 183.6], ["M9", 135.88, 189.6],
+    ["M9", 179.08, 177.6], ["M9", 179.08, 183.6], ["M9", 179.08, 189.6], ["M9", 222.28, 177.6], ["M9", 222.28, 183.6], ["M9", 222.28, 189.6],
+    ["M9", 265.48, 177.6], ["M9", 265.48, 183.6], ["M9", 265.48, 189.6], ["M9", 308.68, 177.6], ["M9", 308.68, 183.6], ["M9", 308.68, 189.6],
+    ["M9", 351.88, 177.6], ["M9", 351.88, 183.6], ["M9", 351.88, 189.6], ["M9", 395.08, 177.6], ["M9", 395.08, 183.6], ["M9", 395.08, 189.6],
+    ["M9", 438.28, 177.6], ["M9", 438.28, 183.6], ["M9", 438.28, 189.6], ["M9", 481.48, 177.6], ["M9", 481.48, 183.6], ["M9", 481.48, 189.6],
+    ["M9", 524.68, 177.6], ["M9", 524.68, 183.6], ["M9", 524.68, 189.6], ["M9", 567.88, 177.6], ["M9", 567.88, 183.6], ["M9", 567.88, 189.6],
+    ["M9", 611.08, 177.6], ["M9", 611.08, 183.6], ["M9", 611.08, 189.6], ["M9", 654.28, 177.6], ["M9", 654.28, 183.6], ["M9", 654.28, 189.6],
+    ["M9", 27.88, 220.8], ["M9", 27.88, 226.8], ["M9", 27.88, 232.8], ["M9", 71.08, 220.8], ["M9", 71.08, 226.8], ["M9", 71.08, 232.8],
+    ["M9", 114.28, 220.8], ["M9", 114.28, 226.8], ["M9", 114.28, 232.8], ["M9", 157.48, 220.8], ["M9", 157.48, 226.8], ["M9", 157.48, 232.8],
+    ["M9", 200.68, 220.8], ["M9", 200.68, 226.8], ["M9", 200.68, 232.8], ["M9", 243.88, 220.8], ["M9", 243.88, 226.8], ["M9", 243.88, 232.8],
+    ["M9", 287.08, 220.8], ["M9", 287.08, 226.8], ["M9", 287.08, 232.8], ["M9", 330.28, 220.8], ["M9", 330.28, 226.8], ["M9", 330.28, 232.8],
+    ["M9", 373.48, 220.8], ["M9", 373.48, 226.8], ["M9", 373.48, 232.8], ["M9", 416.68, 220.8], ["M9", 416.68, 226.8], ["M9", 416.68, 232.8],
+    ["M9", 459.88, 220.8], ["M9", 459.88, 226.8], ["M9", 459.88, 232.8], ["M9", 503.08, 220.8], ["M9", 503.08, 226.8], ["M9", 503.08, 232.8],
+    ["M9", 546.28, 220.8], ["M9", 546.28, 226.8], ["M9", 546.28, 232.8], ["M9", 589.48, 220.8], ["M9", 589.48, 226.8], ["M9", 589.48, 232.8],
+    ["M9", 632.68, 220.8], ["M9", 632.68, 226.8], ["M9", 632.68, 232.8], ["M9", 6.28, 264.0], ["M9", 6.28, 270.0], ["M9", 6.28, 276.0],
+    ["M9", 49.48, 264.0], ["M9", 49.48, 270.0], ["M9", 49.48, 276.0], ["M9", 92.68, 264.0], ["M9", 92.68, 270.0], ["M9", 92.68, 276.0],
+    ["M9", 135.88, 264.0], ["M9", 135.88, 270.0], ["M9", 135.88, 276.0], ["M9", 179.08, 264.0], ["M9", 179.08, 270.0], ["M9", 179.08, 276.0],
+    ["M9", 222.28, 264.0], ["M9", 222.28, 270.0], ["M9", 222.28, 276.0], ["M9", 265.48, 264.0], ["M9", 265.48, 270.0], ["M9", 265.48, 276.0],
+    ["M9", 308.68, 264.0], ["M9", 308.68, 270.0], ["M9", 308.68, 276.0], ["M9", 351.88, 264.0], ["M9", 351.88, 270.0], ["M9", 351.88, 276.0],
+    ["M9", 395.08, 264.0], ["M9", 395.08, 270.0], ["M9", 395.08, 276.0], ["M9", 438.28, 264.0], ["M9", 438.28, 270.0], ["M9", 438.28, 276.0],
+    ["M9", 481.48, 264.0], ["M9", 481.48, 270.0], ["M9", 481.48, 276.0], ["M9", 524.68, 264.0], ["M9", 524.68, 270.0], ["M9", 524.68, 276.0],
+    ["M9", 567.88, 264.0], ["M9", 567.88, 270.0], ["M9", 567.88, 276.0], ["M9", 611.08, 264.0], ["M9", 611.08, 270.0], ["M9", 611.08, 276.0],
+    ["M9", 654.28, 264.0], ["M9", 654.28, 270.0], ["M9", 654.28, 276.0], ["M9", 27.88, 307.2], ["M9", 27.88, 313.2], ["M9", 27.88, 319.2],
+    ["M9", 71.08, 307.2], ["M9", 71.08, 313.2], ["M9", 71.08, 319.2], ["M9", 114.28, 307.2], ["M9", 114.28, 313.2], ["M9", 114.28, 319.2],
+    ["M9", 157.48, 307.2], ["M9", 157.48, 313.2], ["M9", 157.48, 319.2], ["M9", 200.68, 307.2], ["M9", 200.68, 313.2], ["M9", 200.68, 319.2],
+    ["M9", 243.88, 307.2], ["M9", 243.88, 313.2], ["M9", 243.88, 319.2], ["M9", 287.08, 307.2], ["M9", 287.08, 313.2], ["M9", 287.08, 319.2],
+    ["M9", 330.28, 307.2], ["M9", 330.28, 313.2], ["M9", 330.28, 319.2], ["M9", 373.48, 307.2], ["M9", 373.48, 313.2], ["M9", 373.48, 319.2],
+    ["M9", 416.68, 307.2], ["M9", 416.68, 313.2], ["M9", 416.68, 319.2], ["M9", 459.88, 307.2], ["M9", 459.88, 313.2], ["M9", 459.88, 319.2],
+    ["M9", 503.08, 307.2], ["M9", 503.08, 313.2], ["M9", 503.08, 319.2], ["M9", 546.28, 307.2], ["M9", 546.28, 313.2], ["M9", 546.28, 319.2],
+    ["M9", 589.48, 307.2], ["M9", 589.48, 313.2], ["M9", 589.48, 319.2], ["M9", 632.68, 307.2], ["M9", 632.68, 313.2], ["M9", 632.68, 319.2],
 ]
 sources.VSS = [
-    ["M9", 24.68, 15.6], ["M9", 24.68, 21.6], ["M9", 24.68, 27.6], ["M9", 67.88, 15.6], ["M9", 67.88, 21.6], ["M9", 67.88, 27.6],
-    ["M9", 111.08, 15.6], ["M9", 111.08, 21.6], ["M9", 111.08, 27.6], ["M9", 154.28, 15.6], ["M9", 154.28, 21.6], ["M9", 154.28, 27.6],
-    ["M9", 197.48, 15.6], ["M9", 197.48, 21.6], ["M9", 197.48, 27.6], ["M9", 240.68, 15.6], ["M9", 240.68, 21.6], ["M9", 240.68, 27.6],
-    ["M9", 283.88, 15.6], ["M9", 283.88, 21.6], ["M9", 283.88, 27.6], ["M9", 327.08, 15.6], ["M9", 327.08, 21.6], ["M9", 327.08, 27.6],
-    ["M9", 370.28, 15.6], ["M9", 370.28, 21.6], ["M9", 370.28, 27.6], ["M9", 413.48, 15.6], ["M9", 413.48, 21.6], ["M9", 413.48, 27.6],
-    ["M9", 456.68, 15.6], ["M9", 456.68, 21.6], ["M9", 456.68, 27.6], ["M9", 499.88, 15.6], ["M9", 499.88, 21.6], ["M9", 499.88, 27.6],
-    ["M9", 543.08, 15.6], ["M9", 543.08, 21.6], ["M9", 543.08, 27.6], ["M9", 586.28, 15.6], ["M9", 586.28, 21.6], ["M9", 586.28, 27.6],
-    ["M9", 629.48, 15.6], ["M9", 629.48, 21.6], ["M9", 629.48, 27.6], ["M9", 672.68, 15.6], ["M9", 672.68, 21.6], ["M9", 672.68, 27.6],
-    ["M9", 3.08, 58.8], ["M9", 3.08, 64.8], ["M9", 3.08, 70.8], ["M9", 46.28, 58.8], ["M9", 46.28, 64.8], ["M9", 46.28, 70.8],
-    ["M9", 89.48, 58.8], ["M9", 89.48, 64.8], ["M9", 89.48, 70.8], ["M9", 132.68, 58.8], ["M9", 132.68, 64.8], ["M9", 132.68, 70.8],
-    ["M9", 175.88, 58.8], ["M9", 175.88, 64.8], ["M9", 175.88, 70.8], ["M9", 219.08, 58.8], ["M9", 219.08, 64.8], ["M9", 219.08, 70.8],
-    ["M9", 262.28, 58.8], ["M9", 262.28, 64.8], ["M9", 262.28, 70.8], ["M9", 305.48, 58.8], ["M9", 305.48, 64.8], ["M9", 305.48, 70.8],
-    ["M9", 348.68, 58.8], ["M9", 348.68, 64.8], ["M9", 348.68, 70.8], ["M9", 391.88, 58.8], ["M9", 391.88, 64.8], ["M9", 391.88, 70.8],
-    ["M9", 435.08, 58.8], ["M9", 435.08, 64.8], ["M9", 435.08, 70.8], ["M9", 478.28, 58.8], ["M9", 478.28, 64.8], ["M9", 478.28, 70.8],
-    ["M9", 521.48, 58.8], ["M9", 521.48, 64.8], ["M9", 521.48, 70.8], ["M9", 564.68, 58.8], ["M9", 564.68, 64.8], ["M9", 564.68, 70.8],
-    ["M9", 607.88, 58.8], ["M9", 607.88, 64.8], ["M9", 607.88, 70.8], ["M9", 651.08, 58.8], ["M9", 651.08, 64.8], ["M9", 651.08, 70.8],
-    ["M9", 694.28, 58.8], ["M9", 694.28, 64.8], ["M9", 694.28, 70.8], ["M9", 24.68, 102.0], ["M9", 24.68, 108.0], ["M9", 24.68, 114.0],
-    ["M9", 67.88, 102.0], ["M9", 67.88, 108.0], ["M9", 67.88, 114.0], ["M9", 111.08, 102.0], ["M9", 111.08, 108.0], ["M9", 111.08, 114.0],
-    ["M9", 154.28, 102.0], ["M9", 154.28, 108.0], ["M9", 154.28, 114.0], ["M9", 197.48, 102.0], ["M9", 197.48, 108.0], ["M9", 197.48, 114.0],
-    ["M9", 240.68, 102.0], ["M9", 240.68, 108.0], ["M9", 240.68, 114.0], ["M9", 283.88, 102.0], ["M9", 283.88, 108.0], ["M9", 283.88, 114.0],
-    ["M9", 327.08, 102.0], ["M9", 327.08, 108.0], ["M9", 327.08, 114.0], ["M9", 370.28, 102.0], ["M9", 370.28, 108.0], ["M9", 370.28, 114.0],
-    ["M9", 413.48, 102.0], ["M9", 413.48, 108.0], ["M9", 413.48, 114.0], ["M9", 456.68, 102.0], ["M9", 456.68, 108.0], ["M9", 456.68, 114.0],
-    ["M9", 499.88, 102.0], ["M9", 499.88, 108.0], ["M9", 499.88, 114.0], ["M9", 543.08, 102.0], ["M9", 543.08, 108.0], ["M9", 543.08, 114.0],
-    ["M9", 586.28, 102.0], ["M9", 586.28, 108.0], ["M9", 586.28, 114.0], ["M9", 629.48, 102.0], ["M9", 629.48, 108.0], ["M9", 629.48, 114.0],
-    ["M9", 672.68, 102.0], ["M9", 672.68, 108.0], ["M9", 672.68, 114.0], ["M9", 3.08, 145.2], ["M9", 3.08, 151.2], ["M9", 3.08, 157.2],
-    ["M9", 46.28, 145.2], ["M9", 46.28, 151.2], ["M9", 46.28, 157.2], ["M9", 89.48, 145.2], ["M9", 89.48, 151.2], ["M9", 89.48, 157.2],
-    ["M9", 132.68, 145.2], ["M9", 132.68, 151.2], ["M9", 132.68, 157.2], ["M9", 175.88, 145.2], ["M9", 175.88, 151.2], ["M9", 175.88, 157.2],
-    ["M9", 219.08, 145.2], ["M9", 219.08, 151.2], ["M9", 219.08, 157.2], ["M9", 262.28, 145.2], ["M9", 262.28, 151.2], ["M9", 262.28, 157.2],
-    ["M9", 305.48, 145.2], ["M9", 305.48, 151.2], ["M9", 305.48, 157.2], ["M9", 348.68, 145.2], ["M9", 348.68, 151.2], ["M9", 348.68, 157.2],
-    ["M9", 391.88, 145.2], ["M9", 391.88, 151.2], ["M9", 391.88, 157.2], ["M9", 435.08, 145.2], ["M9", 435.08, 151.2], ["M9", 435.08, 157.2],
-    ["M9", 478.28, 145.2], ["M9", 478.28, 151.2], ["M9", 478.28, 157.2], ["M9", 521.48, 145.2], ["M9", 521.48, 151.2], ["M9", 521.48, 157.2],
-    ["M9", 564.68, 145.2], ["M9", 564.68, 151.2], ["M9", 564.68, 157.2], ["M9", 607.88, 145.2], ["M9", 607.88, 151.2], ["M9", 607.88, 157.2],
-    ["M9", 651.08, 145.2], ["M9", 651.08, 151.2], ["M9", 651.08, 157.2], ["M9", 694.28, 145.2], ["M9", 694.28, 151.2], ["M9", 694.28, 157.2],
-    ["M9", 24.68, 188.4], ["M9", 24.68, 194.4], ["M9", 24.68, 200.4], ["M9", 67.88, 188.4], ["M9", 67.88, 194.4], ["M9", 67.88, 200.4],
-    ["M9", 111.08, 188.4], ["M9", 111.08, 194.4], ["M9", 111.08, 200.4], ["M9", 154.28, 188.4], ["M9", 154.28, 194.4], ["M9", 154.28, 200.4],
-    ["M9", 197.48, 188.4], ["M9", 197.48, 194.4], ["M9", 197.48, 200.4], ["M9", 240.68, 188.4], ["M9", 240.68, 194.4], ["M9", 240.68, 200.4],
-    ["M9", 283.88, 188.4], ["M9", 283.88, 194.4], ["M9", 283.88, 200.4], ["M9", 327.08, 188.4], ["M9", 327.08, 194.4], ["M9", 327.08, 200.4],
-    ["M9", 370.28, 188.4], ["M9", 370.28, 194.4], ["M9", 370.28, 200.4], ["M9", 413.48, 188.4], ["M9", 413.48, 194.4], ["M9", 413.48, 200.4],
-    ["M9", 456.68, 188.4], ["M9", 456.68, 194.4], ["M9", 456.68, 200.4], ["M9", 499.88, 188.4], ["M9", 499.88, 194.4], ["M9", 499.88, 200.4],
-    ["M9", 543.08, 188.4], ["M9", 543.08, 194.4], ["M9", 543.08, 200.4], ["M9", 586.28, 188.4], ["M9", 586.28, 194.4], ["M9", 586.28, 200.4],
-    ["M9", 629.48, 188.4], ["M9", 629.48, 194.4], ["M9", 629.48, 200.4], ["M9", 672.68, 188.4], ["M9", 672.68, 194.4], ["M9", 672.68, 200.4],
-    ["M9", 3.08, 231.6], ["M9", 3.08, 237.6], ["M9", 3.08, 243.6], ["M9", 46.28, 231.6], ["M9", 46.28, 237.6], ["M9", 46.28, 243.6],
-    ["M9", 89.48, 231.6], ["M9", 89.48, 237.6], ["M9", 89.48, 243.6], ["M9", 132.68, 231.6], ["M9", 132.68, 237.6], ["M9", 132.68, 243.6],
-    ["M9", 175.88, 231.6], ["M9", 175.88, 237.6], ["M9", 175.88, 243.6], ["M9", 219.08, 231.6], ["M9", 219.08, 237.6], ["M9", 219.08, 243.6],
-    ["M9", 262.28, 231.6], ["M9", 262.28, 237.6], ["M9", 262.28, 243.6], ["M9", 305.48, 231.6], ["M9", 305.48, 237.6], ["M9", 305.48, 243.6],
-    ["M9", 348.68, 231.6], ["M9", 348.68, 237.6], ["M9", 348.68, 243.6], ["M9", 391.88, 231.6], ["M9", 391.88, 237.6], ["M9", 391.88, 243.6],
-    ["M9", 435.08, 231.6], ["M9", 435.08, 237.6], ["M9", 435.08, 243.6], ["M9", 478.28, 231.6], ["M9", 478.28, 237.6], ["M9", 478.28, 243.6],
-    ["M9", 521.48, 231.6], ["M9", 521.48, 237.6], ["M9", 521.48, 243.6], ["M9", 564.68, 231.6], ["M9", 564.68, 237.6], ["M9", 564.68, 243.6],
-    ["M9", 607.88, 231.6], ["M9", 607.88, 237.6], ["M9", 607.88, 243.6], ["M9", 651.08, 231.6], ["M9", 651.08, 237.6], ["M9", 651.08, 243.6],
-    ["M9", 694.28, 231.6], ["M9", 694.28, 237.6], ["M9", 694.28, 243.6], ["M9", 24.68, 274.8], ["M9", 24.68, 280.8], ["M9", 24.68, 286.8],
-    ["M9", 67.88, 274.8], ["M9", 67.88, 280.8], ["M9", 67.88, 286.8], ["M9", 111.08, 274.8], ["M9", 111.08, 280.8], ["M9", 111.08, 286.8],
-    ["M9", 154.28, 274.8], ["M9", 154.28, 280.8], ["M9", 154.28, 286.8], ["M9", 197.48, 274.8], ["M9", 197.48, 280.8], ["M9", 197.48, 286.8],
-    ["M9", 240.68, 274.8], ["M9", 240.68, 280.8], ["M9", 240.68, 286.8], ["M9", 283.88, 274.8], ["M9", 283.88, 280.8], ["M9", 283.88, 286.8],
-    ["M9", 327.08, 274.8], ["M9", 327.08, 280.8], ["M9", 327.08, 286.8], ["M9", 370.28, 274.8], ["M9", 370.28, 280.8], ["M9", 370.28, 286.8],
-    ["M9", 413.48, 274.8], ["M9", 413.48, 280.8], ["M9", 413.48, 286.8], ["M9", 456.68, 274.8], ["M9", 456.68, 280.8], ["M9", 456.68, 286.8],
-    ["M9", 499.88, 274.8], ["M9", 499.88, 280.8], ["M9", 499.88, 286.8], ["M9", 543.08, 274.8], ["M9", 543.08, 280.8], ["M9", 543.08, 286.8],
-    ["M9", 586.28, 274.8], ["M9", 586.28, 280.8], ["M9", 586.28, 286.8], ["M9", 629.48, 274.8], ["M9", 629.48, 280.8], ["M9", 629.48, 286.8],
-    ["M9", 672.68, 274.8], ["M9", 672.68, 280.8], ["M9", 672.68, 286.8], ["M9", 3.08, 318.0], ["M9", 3.08, 324.0], ["M9", 3.08, 330.0],
-    ["M9", 46.28, 318.0], ["M9", 46.28, 324.0], ["M9", 46.28, 330.0], ["M9", 89.48, 318.0], ["M9", 89.48, 324.0], ["M9", 89.48, 330.0],
-    ["M9", 132.68, 318.0], ["M9", 132.68, 324.0], ["M9", 132.68, 330.0], ["M9", 175.88, 318.0], ["M9", 175.88, 324.0], ["M9", 175.88, 330.0],
-    ["M9", 219.08, 318.0], ["M9", 219.08, 324.0], ["M9", 219.08, 330.0], ["M9", 262.28, 318.0], ["M9", 262.28, 324.0], ["M9", 262.28, 330.0],
-    ["M9", 305.48, 318.0], ["M9", 305.48, 324.0], ["M9", 305.48, 330.0], ["M9", 348.68, 318.0], ["M9", 348.68, 324.0], ["M9", 348.68, 330.0],
-    ["M9", 391.88, 318.0], ["M9", 391.88, 324.0], ["M9", 391.88, 330.0], ["M9", 435.08, 318.0], ["M9", 435.08, 324.0], ["M9", 435.08, 330.0],
-    ["M9", 478.28, 318.0], ["M9", 478.28, 324.0], ["M9", 478.28, 330.0], ["M9", 521.48, 318.0], ["M9", 521.48, 324.0], ["M9", 521.48, 330.0],
-    ["M9", 564.68, 318.0], ["M9", 564.68, 324.0], ["M9", 564.68, 330.0], ["M9", 607.88, 318.0], ["M9", 607.88, 324.0], ["M9", 607.88, 330.0],
-    ["M9", 651.08, 318.0], ["M9", 651.08, 324.0], ["M9", 651.08, 330.0], ["M9", 694.28, 318.0], ["M9", 694.28, 324.0], ["M9", 694.28, 330.0],
+    ["M9", 24.68, 4.8], ["M9", 24.68, 10.8], ["M9", 24.68, 16.8], ["M9", 67.88, 4.8], ["M9", 67.88, 10.8], ["M9", 67.88, 16.8],
+    ["M9", 111.08, 4.8], ["M9", 111.08, 10.8], ["M9", 111.08, 16.8], ["M9", 154.28, 4.8], ["M9", 154.28, 10.8], ["M9", 154.28, 16.8],
+    ["M9", 197.48, 4.8], ["M9", 197.48, 10.8], ["M9", 197.48, 16.8], ["M9", 240.68, 4.8], ["M9", 240.68, 10.8], ["M9", 240.68, 16.8],
+    ["M9", 283.88, 4.8], ["M9", 283.88, 10.8], ["M9", 283.88, 16.8], ["M9", 327.08, 4.8], ["M9", 327.08, 10.8], ["M9", 327.08, 16.8],
+    ["M9", 370.28, 4.8], ["M9", 370.28, 10.8], ["M9", 370.28, 16.8], ["M9", 413.48, 4.8], ["M9", 413.48, 10.8], ["M9", 413.48, 16.8],
+    ["M9", 456.68, 4.8], ["M9", 456.68, 10.8], ["M9", 456.68, 16.8], ["M9", 499.88, 4.8], ["M9", 499.88, 10.8], ["M9", 499.88, 16.8],
+    ["M9", 543.08, 4.8], ["M9", 543.08, 10.8], ["M9", 543.08, 16.8], ["M9", 586.28, 4.8], ["M9", 586.28, 10.8], ["M9", 586.28, 16.8],
+    ["M9", 629.48, 4.8], ["M9", 629.48, 10.8], ["M9", 629.48, 16.8], ["M9", 3.08, 48.0], ["M9", 3.08, 54.0], ["M9", 3.08, 60.0],
+    ["M9", 46.28, 48.0], ["M9", 46.28, 54.0], ["M9", 46.28, 60.0], ["M9", 89.48, 48.0], ["M9", 89.48, 54.0], ["M9", 89.48, 60.0],
+    ["M9", 132.68, 48.0], ["M9", 132.68, 54.0], ["M9", 132.68, 60.0], ["M9", 175.88, 48.0], ["M9", 175.88, 54.0], ["M9", 175.88, 60.0],
+    ["M9", 219.08, 48.0], ["M9", 219.08, 54.0], ["M9", 219.08, 60.0], ["M9", 262.28, 48.0], ["M9", 262.28, 54.0], ["M9", 262.28, 60.0],
+    ["M9", 305.48, 48.0], ["M9", 305.48, 54.0], ["M9", 305.48, 60.0], ["M9", 348.68, 48.0], ["M9", 348.68, 54.0], ["M9", 348.68, 60.0],
+    ["M9", 391.88, 48.0], ["M9", 391.88, 54.0], ["M9", 391.88, 60.0], ["M9", 435.08, 48.0], ["M9", 435.08, 54.0], ["M9", 435.08, 60.0],
+    ["M9", 478.28, 48.0], ["M9", 478.28, 54.0], ["M9", 478.28, 60.0], ["M9", 521.48, 48.0], ["M9", 521.48, 54.0], ["M9", 521.48, 60.0],
+    ["M9", 564.68, 48.0], ["M9", 564.68, 54.0], ["M9", 564.68, 60.0], ["M9", 607.88, 48.0], ["M9", 607.88, 54.0], ["M9", 607.88, 60.0],
+    ["M9", 651.08, 48.0], ["M9", 651.08, 54.0], ["M9", 651.08, 60.0], ["M9", 24.68, 91.2], ["M9", 24.68, 97.2], ["M9", 24.68, 103.2],
+    ["M9", 67.88, 91.2], ["M9", 67.88, 97.2], ["M9", 67.88, 103.2], ["M9", 111.08, 91.2], ["M9", 111.08, 97.2], ["M9", 111.08, 103.2],
+    ["M9", 154.28, 91.2], ["M9", 154.28, 97.2], ["M9", 154.28, 103.2], ["M9", 197.48, 91.2], ["M9", 197.48, 97.2], ["M9", 197.48, 103.2],
+    ["M9", 240.68, 91.2], ["M9", 240.68, 97.2], ["M9", 240.68, 103.2], ["M9", 283.88, 91.2], ["M9", 283.88, 97.2], ["M9", 283.88, 103.2],
+    ["M9", 327.08, 91.2], ["M9", 327.08, 97.2], ["M9", 327.08, 103.2], ["M9", 370.28, 91.2], ["M9", 370.28, 97.2], ["M9", 370.28, 103.2],
+    ["M9", 413.48, 91.2], ["M9", 413.48, 97.2], ["M9", 413.48, 103.2], ["M9", 456.68, 91.2], ["M9", 456.68, 97.2], ["M9", 456.68, 103.2],
+    ["M9", 499.88, 91.2], ["M9", 499.88, 97.2], ["M9", 499.88, 103.2], ["M9", 543.08, 91.2], ["M9", 543.08, 97.2], ["M9", 543.08, 103.2],
+    ["M9", 586.28, 91.2], ["M9", 586.28, 97.2], ["M9", 586.28, 103.2], ["M9", 629.48, 91.2], ["M9", 629.48, 97.2], ["M9", 629.48, 103.2],
+    ["M9", 3.08, 134.4], ["M9", 3.08, 140.4], ["M9", 3.08, 146.4], ["M9", 46.28, 134.4], ["M9", 46.28, 140.4], ["M9", 46.28, 146.4],
+    ["M9", 89.48, 134.4], ["M9", 89.48, 140.4], ["M9", 89.48, 146.4], ["M9", 132.68, 134.4], ["M9", 132.68, 140.4], ["M9", 132.68, 146.4],
+    ["M9", 175.88, 134.4], ["M9", 175.88, 140.4], ["M9", 175.88, 146.4], ["M9", 219.08, 134.4], ["M9", 219.08, 140.4], ["M9", 219.08, 146.4],
+    ["M9", 262.28, 134.4], ["M9", 262.28, 140.4], ["M9", 262.28, 146.4], ["M9", 305.48, 134.4], ["M9", 305.48, 140.4], ["M9", 305.48, 146.4],
+    ["M9", 348.68, 134.4], ["M9", 348.68, 140.4], ["M9", 348.68, 146.4], ["M9", 391.88, 134.4], ["M9", 391.88, 140.4], ["M9", 391.88, 146.4],
+    ["M9", 435.08, 134.4], ["M9", 435.08, 140.4], ["M9", 435.08, 146.4], ["M9", 478.28, 134.4], ["M9", 478.28, 140.4], ["M9", 478.28, 146.4],
+    ["M9", 521.48, 134.4], ["M9", 521.48, 140.4], ["M9", 521.48, 146.4], ["M9", 564.68, 134.4], ["M9", 564.68, 140.4], ["M9", 564.68, 146.4],
+    ["M9", 607.88, 134.4], ["M9", 607.88, 140.4], ["M9", 607.88, 146.4], ["M9", 651.08, 134.4], ["M9", 651.08, 140.4], ["M9", 651.08, 146.4],
+    ["M9", 24.68, 177.6], ["M9", 24.68, 183.6], ["M9", 24.68, 189.6], ["M9", 67.88, 177.6], ["M9", 67.88, 183.6], ["M9", 67.88, 189.6],
+    ["M9", 111.08, 177.6], ["M9", 111.08, 183.6], ["M9", 111.08, 189.6], ["M9", 154.28, 177.6], ["M9", 154.28, 183.6], ["M9", 154.28, 189.6],
+    ["M9", 197.48, 177.6], ["M9", 197.48, 183.6], ["M9", 197.48, 189.6], ["M9", 240.68, 177.6], ["M9", 240.68, 183.6], ["M9", 240.68, 189.6],
+    ["M9", 283.88, 177.6], ["M9", 283.88, 183.6], ["M9", 283.88, 189.6], ["M9", 327.08, 177.6], ["M9", 327.08, 183.6], ["M9", 327.08, 189.6],
+    ["M9", 370.28, 177.6], ["M9", 370.28, 183.6], ["M9", 370.28, 189.6], ["M9", 413.48, 177.6], ["M9", 413.48, 183.6], ["M9", 413.48, 189.6],
+    ["M9", 456.68, 177.6], ["M9", 456.68, 183.6], ["M9", 456.68, 189.6], ["M9", 499.88, 177.6], ["M9", 499.88, 183.6], ["M9", 499.88, 189.6],
+    ["M9", 543.08, 177.6], ["M9", 543.08, 183.6], ["M9", 543.08, 189.6], ["M9", 586.28, 177.6], ["M9", 586.28, 183.6], ["M9", 586.28, 189.6],
+    ["M9", 629.48, 177.6], ["M9", 629.48, 183.6], ["M9", 629.48, 189.6], ["M9", 3.08, 220.8], ["M9", 3.08, 226.8], ["M9", 3.08, 232.8],
+    ["M9", 46.28, 220.8], ["M9", 46.28, 226.8], ["M9", 46.28, 232.8], ["M9", 89.48, 220.8], ["M9", 89.48, 226.8], ["M9", 89.48, 232.8],
+    ["M9", 132.68, 220.8], ["M9", 132.68, 226.8], ["M9", 132.68, 232.8], ["M9", 175.88, 220.8], ["M9", 175.88, 226.8], ["M9", 175.88, 232.8],
+    ["M9", 219.08, 220.8], ["M9", 219.08, 226.8], ["M9", 219.08, 232.8], ["M9", 262.28, 220.8], ["M9", 262.28, 226.8], ["M9", 262.28, 232.8],
+    ["M9", 305.48, 220.8], ["M9", 305.48, 226.8], ["M9", 305.48, 232.8], ["M9", 348.68, 220.8], ["M9", 348.68, 226.8], ["M9", 348.68, 232.8],
+    ["M9", 391.88, 220.8], ["M9", 391.88, 226.8], ["M9", 391.88, 232.8], ["M9", 435.08, 220.8], ["M9", 435.08, 226.8], ["M9", 435.08, 232.8],
+    ["M9", 478.28, 220.8], ["M9", 478.28, 226.8], ["M9", 478.28, 232.8], ["M9", 521.48, 220.8], ["M9", 521.48, 226.8], ["M9", 521.48, 232.8],
+    ["M9", 564.68, 220.8], ["M9", 564.68, 226.8], ["M9", 564.68, 232.8], ["M9", 607.88, 220.8], ["M9", 607.88, 226.8], ["M9", 607.88, 232.8],
+    ["M9", 651.08, 220.8], ["M9", 651.08, 226.8], ["M9", 651.08, 232.8], ["M9", 24.68, 264.0], ["M9", 24.68, 270.0], ["M9", 24.68, 276.0],
+    ["M9", 67.88, 264.0], ["M9", 67.88, 270.0], ["M9", 67.88, 276.0], ["M9", 111.08, 264.0], ["M9", 111.08, 270.0], ["M9", 111.08, 276.0],
+    ["M9", 154.28, 264.0], ["M9", 154.28, 270.0], ["M9", 154.28, 276.0], ["M9", 197.48, 264.0], ["M9", 197.48, 270.0], ["M9", 197.48, 276.0],
+    ["M9", 240.68, 264.0], ["M9", 240.68, 270.0], ["M9", 240.68, 276.0], ["M9", 283.88, 264.0], ["M9", 283.88, 270.0], ["M9", 283.88, 276.0],
+    ["M9", 327.08, 264.0], ["M9", 327.08, 270.0], ["M9", 327.08, 276.0], ["M9", 370.28, 264.0], ["M9", 370.28, 270.0], ["M9", 370.28, 276.0],
+    ["M9", 413.48, 264.0], ["M9", 413.48, 270.0], ["M9", 413.48, 276.0], ["M9", 456.68, 264.0], ["M9", 456.68, 270.0], ["M9", 456.68, 276.0],
+    ["M9", 499.88, 264.0], ["M9", 499.88, 270.0], ["M9", 499.88, 276.0], ["M9", 543.08, 264.0], ["M9", 543.08, 270.0], ["M9", 543.08, 276.0],
+    ["M9", 586.28, 264.0], ["M9", 586.28, 270.0], ["M9", 586.28, 276.0], ["M9", 629.48, 264.0], ["M9", 629.48, 270.0], ["M9", 629.48, 276.0],
+    ["M9", 3.08, 307.2], ["M9", 3.08, 313.2], ["M9", 3.08, 319.2], ["M9", 46.28, 307.2], ["M9", 46.28, 313.2], ["M9", 46.28, 319.2],
+    ["M9", 89.48, 307.2], ["M9", 89.48, 313.2], ["M9", 89.48, 319.2], ["M9", 132.68, 307.2], ["M9", 132.68, 313.2], ["M9", 132.68, 319.2],
+    ["M9", 175.88, 307.2], ["M9", 175.88, 313.2], ["M9", 175.88, 319.2], ["M9", 219.08, 307.2], ["M9", 219.08, 313.2], ["M9", 219.08, 319.2],
+    ["M9", 262.28, 307.2], ["M9", 262.28, 313.2], ["M9", 262.28, 319.2], ["M9", 305.48, 307.2], ["M9", 305.48, 313.2], ["M9", 305.48, 319.2],
+    ["M9", 348.68, 307.2], ["M9", 348.68, 313.2], ["M9", 348.68, 319.2], ["M9", 391.88, 307.2], ["M9", 391.88, 313.2], ["M9", 391.88, 319.2],
+    ["M9", 435.08, 307.2], ["M9", 435.08, 313.2], ["M9", 435.08, 319.2], ["M9", 478.28, 307.2], ["M9", 478.28, 313.2], ["M9", 478.28, 319.2],
+    ["M9", 521.48, 307.2], ["M9", 521.48, 313.2], ["M9", 521.48, 319.2], ["M9", 564.68, 307.2], ["M9", 564.68, 313.2], ["M9", 564.68, 319.2],
+    ["M9", 607.88, 307.2], ["M9", 607.88, 313.2], ["M9", 607.88, 319.2], ["M9", 651.08, 307.2], ["M9", 651.08, 313.2], ["M9", 651.08, 319.2],
 ]

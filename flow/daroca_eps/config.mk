@@ -21,8 +21,8 @@ export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_VIEWS_DIR)/eps_slice_slow.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # floorplan
-export DIE_AREA = 0 0 696 348
-export CORE_AREA = 1.08 1.08 694.92 346.92
+export DIE_AREA = 0 0 656 328
+export CORE_AREA = 1.08 1.08 654.92 326.92
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

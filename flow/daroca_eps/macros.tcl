@@ -68,20 +68,31 @@ for {set pair 0} {$pair < 8} {incr pair} {
     fix_macro [dict get $reorder [expr {$pair + 8}]] [snap_up [expr {$centre + $pair_channel / 2.0}] 0.216] $y R0
 }
 
-# next-hop banks at the east end
+# next-hop banks at the east end of the slice row, at its south end, above the descriptor pins: two
+# columns of two, their pins facing a channel between the columns, which holds their read and write
+# registers and hold buffers; the strip below keeps its tracks for the result wires
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros_of fakeram_256x64]]
 if {[llength $banks] != 4} {
     error "expected four next-hop banks, found [llength $banks]"
 }
 lassign [macro_size [lindex $banks 0]] width height
-set bank_channel 8.0
-set y [snap_up [expr {$bottom + $pair_lift}] 0.048]
-foreach bank $banks orient {MY R0 MY R0} place {3 2 1 0} {
-    set x [expr {$right - ($place + 1) * $width - $place * $bank_channel}]
-    fix_macro $bank [snap_down $x 0.216] $y $orient
+set bank_channel 12.0
+set bank_gap 2.16
+set slice_bottom [microns [[[dict get $slices 3] getBBox] yMin]]
+set east_x [snap_down [expr {$right - $width}] 0.216]
+set west_x [snap_down [expr {$east_x - $bank_channel - $width}] 0.216]
+set low_y [snap_up $slice_bottom 0.048]
+set high_y [snap_up [expr {$low_y + $height + $bank_gap}] 0.048]
+foreach bank $banks x [list $west_x $east_x $west_x $east_x] y [list $low_y $low_y $high_y $high_y] orient {MY R0 MY R0} {
+    fix_macro $bank $x $y $orient
+}
+if {$west_x < [microns [[[dict get $slices 3] getBBox] xMax]] + 2.0} {
+    error "the next-hop banks reach slice 3"
 }
 
-# register port at the west end, so that the reg_clk tree stays local
-set strip_top [expr {[microns [[[dict get $slices 0] getBBox] yMin]] - 2.0}]
-set count [region_for register_port [list $left $bottom [expr {$left + 60.0}] $strip_top] [registers_on_clock reg_clk]]
+# register port at the west end, beside its pins on the lowest 96 um of the west edge, so that the
+# reg_clk tree stays local; the region reaches up beside slice 0, where the strip is too low for it
+set slice_left [microns [[[dict get $slices 0] getBBox] xMin]]
+set port_box [list $left $bottom [expr {$slice_left - 2.0}] [expr {$bottom + 150.0}]]
+set count [region_for register_port $port_box [registers_on_clock reg_clk]]
 puts "register port: $count registers at the west end"
