@@ -1,23 +1,38 @@
 # a repair round on the routed design, timed on sign-off's own extraction of it, so that the repair
 # sees the wires that sign-off sees; the router's extraction read the top's worst path 25 ps better
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_router.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
+# port budgets count from the register nearest the mean clock arrival, as sign-off finds it on the
+# routed design with its own wires, one corner a session; the tree stage's SDC holds the registers
+# chosen on estimated wires. closure_reference.tcl picks them and reads the slack as sign-off reads
+# it, setup at the slow corner and hold at the fast one, which decides whether a round is needed.
+source $::env(COMMON_DIR)/closure_util.tcl
 
-proc read_signoff_wires {} {
-    foreach {corner name} {slow SS fast FF} {
-        read_spef -corner $corner $::env(CLOSURE_SPEF_DIR)/$name.spef
+proc read_check {corner} {
+    set file [open $::env(CLOSURE_REFERENCE_DIR)/check_$corner.txt]
+    set slack ""
+    set paths {}
+    foreach line [split [read $file] \n] {
+        switch -- [lindex $line 0] {
+            slack { set slack [lindex $line 1] }
+            path { lappend paths [lrange $line 1 end] }
+        }
+    }
+    close $file
+    if {$slack eq "" || [llength $paths] == 0} {
+        error "closure: the $corner check holds no slack or paths"
+    }
+    list $slack $paths
+}
+
+lassign [read_check slow] setup setup_paths
+lassign [read_check fast] hold hold_paths
+puts [format "closure: sign-off wires, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $setup $hold]
+set worst [open $::env(REPORTS_DIR)/closure_worst.txt w]
+foreach {name corner paths} [list setup slow $setup_paths hold fast $hold_paths] {
+    foreach row $paths {
+        puts $worst [format "%s %s %.1f ps %s -> %s" $name $corner {*}$row]
     }
 }
-
-proc closure_slack {} {
-    list [worst_slack -max] [worst_slack -min]
-}
-
-set_propagated_clock [all_clocks]
-read_signoff_wires
-lassign [closure_slack] setup hold
-puts [format "closure: sign-off wires, setup %.1f ps, hold %.1f ps" $setup $hold]
+close $worst
 
 # small margins, since these are sign-off's own wires
 set setup_margin [expr {[info exists ::env(CLOSURE_SETUP_MARGIN)] ? $::env(CLOSURE_SETUP_MARGIN) : 5}]
@@ -26,6 +41,18 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "closure: no repair needed"
     file copy -force $::env(RESULTS_DIR)/5_route_router.odb $::env(RESULTS_DIR)/5_route.odb
     exit
+}
+
+# the round sees both corners at once, each -max delay counting from the slow corner's register and
+# each -min delay from the fast one's; this program's timer reads port paths up to about 30 ps below
+# sign-off there (see closure_util.tcl), so the round may mend some that sign-off passes
+source $::env(SCRIPTS_DIR)/load.tcl
+rewrite_references $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_closure.sdc [dict create slow slow fast fast] 0
+load_design 5_route_router.odb 5_route_closure.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(CLOSURE_SPEF_DIR)/$name.spef
 }
 
 # cells before the round, to find what the repair adds, resizes or moves
