@@ -10,6 +10,29 @@ close $channel
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# a tree buffer that drives its loads with a slow edge makes its branch late: in release 1.1 the
+# tree builder put a BUFx3 over nine leaf buffers in the east end (172 ps of slew at SS on this
+# estimate, against about 50 ps elsewhere), and the descriptor buffer's port registers behind it stood
+# 62 ps after the mean at sign-off, past the 5% of the period that a port register may stand from
+# it; each such buffer takes the tree's strong cell. The memories' own clock buffers are left as they
+# are, since no port register hangs on them
+set strong_cell BUFx12f_ASAP7_75t_R
+set slow_edge 80.0
+set resized 0
+foreach inst [get_cells clkbuf_*] {
+    set name [get_full_name $inst]
+    if {[string match clkbuf_memory_* $name]} continue
+    set slew [get_property [get_pins $name/Y] slew_max_rise]
+    if {$slew ne "" && $slew > $slow_edge && [get_property $inst ref_name] ne $strong_cell} {
+        puts [format "clock balance: %s (%s) drives with %.1f ps of slew, sized to %s" $name [get_property $inst ref_name] $slew $strong_cell]
+        replace_cell $inst $strong_cell
+        incr resized
+    }
+}
+if {$resized} {
+    estimate_parasitics -placement
+}
+
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins] {
