@@ -100,9 +100,11 @@ def main(args):
         if new != text:
             differs += 1
             if check:
-                print(f"bump_map: {name} differs from the bump map")
+                print(f"FAIL bump map {name}: its sources differ from the map of the outline in flow/daroca_eps/config.mk")
             else:
                 path.write_text(new)
+        elif check:
+            print(f"PASS bump map {name}")
     for rail in ("VDD", "VSS"):
         print(f"bump_map: {rail} {len(bumps(rail, die, core))} bumps on a {die[2]:g} x {die[3]:g} um die")
     return 1 if check and differs else 0

@@ -9,12 +9,12 @@ SYNTH_NETLISTS := $(BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v $(BUILD)/$(SLICE_NAME
 SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
-.PHONY: checks check-scan check-reset check-macro-reset check-metrics checks-selftest
+.PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest
 
 # every check runs, and the target fails if one of them does
 checks:
 	@status=0; \
-	for check in check-scan check-reset check-macro-reset check-metrics; do \
+	for check in check-scan check-reset check-macro-reset check-metrics check-bump-map; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -104,6 +104,10 @@ check-metrics:
 	$(call clock_tree,$(TOP_NAME),$(TOP_TIMING_LIBS)); \
 	exit $$status
 
+# the top's drop sources in both sign-off configurations are the bump map of its outline
+check-bump-map:
+	$(PYTHON) scripts/bump_map.py --check signoff/$(TOP_NAME).toml signoff/$(TOP_NAME)_eco.toml
+
 # each check on its bad input, which it must refuse
 SELFTEST := $(CHECKS)/selftest
 # $(call expect_failure,COMMAND,NAME,REASON): the bad input must end in the check's own FAIL line with
@@ -127,6 +131,7 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	  --cells $(SLOW_CELL_LIBS) --blocks $(TOP_MEMORY_LIBS),macro_reset_fanin,1 of 74 input pins); \
 	$(call expect_failure,$(PYTHON) scripts/design_metrics.py --level design_metrics_bad --def tests/cases/design_metrics_bad.def \
 	  --limits signoff/$(TOP_NAME).limits.toml --slice-lef tests/cases/design_metrics_slice.lef,design_metrics,3 misses); \
+	$(call expect_failure,$(PYTHON) scripts/bump_map.py --check tests/cases/bump_map_bad.toml,bump_map,differ from the map); \
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
 	exit $$status
