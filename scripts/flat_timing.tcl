@@ -88,6 +88,20 @@ set setup [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
 puts [format "flat %-5s %-4s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f" $mode $corner $setup $tns $hold]
+# the worst paths that leave the slices (result beats into the reorder buffer) and that enter them
+# (packet and table buses), which the offset between the slices' registers and the top's sets
+foreach {label pins} {from_slices {u_slice*/res_*} into_slices {u_slice*/pkt_* u_slice*/tbl_*}} {
+    foreach {side name} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $side -through [get_pins $pins] -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            puts "flat $mode $corner $label $name: no path"
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "flat %-5s %-4s %-11s %-5s %8.1f ps %s -> %s" $mode $corner $label $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
 report_checks -path_delay max -slack_max 0 -group_path_count 50 -format end -digits 1
 report_checks -path_delay min -slack_max 0 -group_path_count 50 -format end -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
