@@ -181,6 +181,32 @@ The specification, with the changes listed at the end of this page, was reviewed
      - Both are stated as such in the specification.
      - none
 
+Review of the top outline for release 1.1
+-----------------------------------------
+
+The plan's outline for release 1.1 (656 x 328 um) was reviewed for its budgets. The findings and what the release does with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36. The busiest cut of the strip runs through reorder pair 4, under the channel between slices 1 and 2. At 640 x 320 um about 1,220 wires would need 67% of the M6 tracks and the M4 tracks above the pair, against 43% in release 1.0.
+     - serious
+     - The outline is 656 x 328 um (about 58%), with 672 x 336 um as the step back. The pairs stay side by side and the next-hop banks leave the strip for the east end of the slice row.
+     - the global-route congestion map at the middle of the strip, in the record of run r26
+   * - 37. The smaller outline has fewer bumps for the same load, and a first-order scaling of release 1.0's 1.76% gave 2.08 to 2.30%, over the top's 2.0% share; the outline was judged on routing and timing alone.
+     - serious
+     - The bump rows start 10.8 um above the south edge, so the outline takes 124 bumps a rail (release 1.0: 128 and 132). The static drop on the placed design is a third gate before detailed routing.
+     - the drop estimate on the placed design and sign-off's ``ir`` check, in the records of runs r26 to r28
+   * - 38. Two by two next-hop banks left 11.4 um for their channel and halos at 640 um.
+     - minor
+     - At 656 um the end of the slice row is 52.7 um wide; the banks stand two by two with a 12 um channel between the columns and 7.1 um to slice 3.
+     - the floorplan check (keep-outs, the banks' place)
+
 Changes after the review
 ------------------------
 

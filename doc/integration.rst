@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-daroca-eps is delivered as one hardened block, ``daroca_eps``, a 696 x 348 um rectangle in ASAP7 that holds four ``eps_slice`` partitions and 20 SRAM macros of its own. It runs at 1.05 GHz on ``clk``, with a register port on ``reg_clk``. The chip places, powers, clocks and resets the whole block, and never the slices on their own. The port behaviour is in the interface document and the physical plan in the specification, section "Floorplan".
+daroca-eps is delivered as one hardened block, ``daroca_eps``, a 656 x 328 um rectangle in ASAP7 (release 1.1; release 1.0 was 696 x 348 um) that holds four ``eps_slice`` partitions and 20 SRAM macros of its own. It runs at 1.05 GHz on ``clk``, with a register port on ``reg_clk``. The chip places, powers, clocks and resets the whole block, and never the slices on their own. The port behaviour is in the interface document and the physical plan in the specification, section "Floorplan".
 
 Revisions
 ---------
@@ -36,18 +36,18 @@ The block's neighbours in the pipeline, the header editor and the packet modifie
      - Pins, in order (west to east, or south to north)
    * - south
      - M5
-     - ``hdr_data[0]`` to ``hdr_data[511]`` from x = 6.0 to 566.0 um (byte j is ``hdr_data[8j+7:8j]``), then the header sideband from 570.0 to 590.0 um (``hdr_valid``, ``hdr_ready``, ``hdr_sop``, ``hdr_eop``, ``hdr_len``, ``hdr_error``, ``hdr_tc``, ``hdr_payload_type``), then the descriptor from 596.0 to 690.0 um (``desc_valid``, ``desc_ready``, ``desc_nh_index``, ``desc_payload_type``, ``desc_ttl``, ``desc_tc``, ``desc_entropy``)
+     - ``hdr_data[0]`` to ``hdr_data[511]`` from x = 6.0 to 526.0 um (byte j is ``hdr_data[8j+7:8j]``), then the header sideband from 530.0 to 550.0 um (``hdr_valid``, ``hdr_ready``, ``hdr_sop``, ``hdr_eop``, ``hdr_len``, ``hdr_error``, ``hdr_tc``, ``hdr_payload_type``), then the descriptor from 556.0 to 650.0 um (``desc_valid``, ``desc_ready``, ``desc_nh_index``, ``desc_payload_type``, ``desc_ttl``, ``desc_tc``, ``desc_entropy``)
    * - east
      - M4
      - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, from y = 4.0 to 96.0 um
    * - north
      - M7
-     - ``clk`` at x = 348.048 um, the middle of the edge, and ``rst_n`` at 350.032 um
+     - ``clk`` at x = 328.016 um, the middle of the edge, and ``rst_n`` at 330.0 um
    * - west
      - M4
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, from y = 4.0 to 96.0 um
 
-Bus bits run from bit 0 upward in the direction of the list. Pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.032 x 0.070 um on M7, each touching the outline.
+Bus bits run from bit 0 upward in the direction of the list. Release 1.1 keeps every pin's edge, layer and order; the south edge's groups move with the narrower outline, and the west and east pins keep their places. Pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4 and 0.032 x 0.070 um on M7, each touching the outline.
 
 The pin-order file ``daroca_eps_pins.txt`` of each revision's views lists every pin with its edge, its place along that edge, direction, layer and the x and y of its centre in um from the lower left corner. It is written from the routed DEF, 692 signal pins in all: 577 south, 36 east, 2 north and 77 west.
 
@@ -68,16 +68,16 @@ Clocks
      - north, M7
      - 1.05 GHz (952 ps)
      - 100 MHz
-     - 386 to 688 / 293 to 498 / 237 to 390
+     - 479 to 692 / 348 to 504 / 273 to 399 (release 1.0: 386 to 688 / 293 to 498 / 237 to 390)
    * - ``reg_clk``
      - west, M4
      - 250 MHz (4.0 ns)
      - 100 MHz
-     - 185 to 213 / 131 to 152 / 99 to 117
+     - 183 to 220 / 131 to 154 / 101 to 118 (release 1.0: 185 to 213 / 131 to 152 / 99 to 117)
 
 The two clocks are asynchronous to each other. The register port's handshake crosses between them through two-flop synchronizers inside the block. The ``clk`` tree runs from the pin down the channel between slices 1 and 2 on M7 and branches in the strip below the slices. The ``reg_clk`` tree is local to the register port at the west end.
 
-The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, with a sharp edge at the pin and the block's own 5% derates. The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
+The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, for a rising edge, with a sharp edge at the pin and the block's own 5% derates (release 1.1's from the views that ``make handoff`` built after run r28). The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
 
 Resets
 ------
@@ -144,7 +144,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal. It
 
 The ``VDD`` straps are centred at x = 6.28 + 10.8k um and the ``VSS`` straps at x = 3.08 + 10.8k um, each over the full height of the core.
 
-The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, over every other M9 strap of that rail, each 16 um pad feeding its strap at three points. Each slice's own pins are M6 straps, which the top's grid reaches through its M7 straps. The static drop limit of 3% per rail is shared between the levels as follows.
+The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, over every other M9 strap of that rail, each 16 um pad feeding its strap at three points. From release 1.1 the rows start 10.8 um above the south edge, eight rows of 15 or 16 bumps, 124 bumps a rail; a bump stands wherever its strap lies on the die, so the pads of the easternmost column reach past the east edge onto the chip around the block, as in release 1.0. The chip's bump map must put bumps there, or the drop must be analysed again. Each slice's own pins are M6 straps, which the top's grid reaches through its M7 straps. The static drop limit of 3% per rail is shared between the levels as follows.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +156,11 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.60% on ``VDD`` and 0.58% on ``VSS`` in both revisions (run r24)
+     - 0.60% on ``VDD`` and 0.58% on ``VSS`` in both revisions (run r28, as in run r24)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.73% on ``VDD`` and 1.76% on ``VSS`` in both revisions (run r24)
+     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r28; release 1.0: 1.73% and 1.76%, run r24)
 
 The macro powers that the drop budget assumes are 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
@@ -239,7 +239,7 @@ and land in ``build/handoff/<revision>/<level>/`` for both levels, ``daroca_eps`
 
 The platform's extraction rules hold one model with no temperature or process variants, so the three SPEF files of a level are the same wire extraction under three names, identical byte for byte. The corners differ only in the cells' and the slices' timing models.
 
-The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,382 um2 for the top), not of the outline, which the abstract gives.
+The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,001 um2 for the top of release 1.1, 82,382 um2 for release 1.0), not of the outline, which the abstract gives.
 
 The constraints source the sign-off command's SDC helper for ``at_mean_arrival``, which names each budget's clock and reference pin. A tool without that helper needs the two lines replaced by plain ``-clock`` options.
 
@@ -248,7 +248,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Both revisions are signed off at both levels. One ``make signoff`` on a clean checkout (run r24, commit ``fef9a6f``, whose code release 1.0 carries) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 490 of its 2,450 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. The README, section "Targets and results", gives each target against the run's figure. The hand-off views are read back, but they are not signed off on their own.
+Both revisions are signed off at both levels. Release 1.1 is commit ``1877364``; one ``make signoff`` on a clean checkout of it (run r28) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline; its views are not interchangeable with release 1.1's. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -256,10 +256,10 @@ Known weaknesses
 ----------------
 
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
-- The slices' registers stand about 22 ps after the top's on average at SS (655 against 632 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads the pins about 20 ps earlier than the extracted wires. Flat timing passes with this offset.
-- The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. It was run once on a copy with raised margins and routed clean.
-- The top's setup margin at ``hdr_ready`` is 6.4 ps at SS in both revisions: the path runs from the port into the enable of the first header clock gate, whose clock comes early, and sign-off times the port from a register whose clock shares the tree's first seven levels with the gate's, with no common-path credit. A source that drives ``hdr_ready`` later than the budget of 430 ps after the mean clock arrival breaks it.
-- The closure stage's slack is an estimate of sign-off's, not a copy: its port budgets keep the reference registers that the tree stage chose on estimated wires, and it read +25.7 ps at the top and +18.6 ps at the slice where sign-off reads +6.4 and +33.7 ps. Sourcing the level's SDC again in that session, with two corners loaded, chose other registers again and was not kept.
+- The slices' registers stand 19.5 to 27.5 ps after the top's on average at SS on extracted wires (top 637.5 ps; run r27, the same layout as r28). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
+- The outline was judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. That estimate reads low: 0.49% on release 1.0's design, where sign-off read 1.73%, and 0.64% on release 1.1's placed design, where sign-off read 1.67% on the routed one.
+- The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
+- The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.
 - The frozen check of the ECO revision's top holds it to the base's netlist, because sign-off refuses the base's own final DEF as a start. The ECO top's DEF is a copy of the base's, made by the build.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.

@@ -222,18 +222,20 @@ The slice core was planned at 160 x 242 um: 12,640 um2 of macros and about 9,000
 Top
 ~~~
 
-The top is 696 x 348 um, a 2:1 rectangle. Its height sets the outline: the slice's bank column (244.08 um with its pin band) and the strip of about 100 um below it, whose height the result wires need, and the width then follows from 2:1. The four slices stand in a row along the north edge, slice 0 in the west, with channels of about 12 um between them: 4 x 128.3 + 3 x 12 = 549 um of the 696, so about 73 um at each end of the row holds no slice. The strip below them holds the reorder buffer, the output stage, the next-hop banks and the dispatcher. The reorder macros stand in eight pairs along the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks and the dispatcher sit at the east end of the strip, above the descriptor pins, and the register port logic at the west end, beside its pins, which span the lowest 96 um of the west edge.
+The top is 656 x 328 um (215,168 um2), a 2:1 rectangle, from release 1.1; release 1.0 was 696 x 348 um (242,208 um2). Its height sets the outline: the slice's bank column (244.08 um with its pin band) and the strip below it, whose height the result wires need, and the width then follows from 2:1. The four slices stand in a row along the north edge, slice 0 in the west, with channels of 11.664 um between them: 4 x 128.304 + 3 x 11.664 = 548.2 um, centred, so the row's ends hold 52.7 um inside the core. The strip below the row is 328 - 1.08 - 244.08 = 82.8 um high (81.5 um between the core's south edge and the slices). It holds the reorder buffer, the output stage and the dispatcher. The reorder macros stand in eight pairs side by side, 16 um above the south edge, pair m (macros m and m+8) above the pins of output bytes 8m to 8m+7, so the read data goes straight down to its pins. The next-hop banks stand at the east end of the slice row, at its south end, above the descriptor pins: two columns of two, the west column mirrored so that both columns' pins face a 12 um channel between them, the lower row level with the slices' south edge. The register port logic stands at the west end, beside its pins on the lowest 96 um of the west edge, in a region 51 um wide and 150 um high that reaches up beside slice 0.
 
-The ends of the slice row are left empty. The logic that could move there is the register port and the next-hop lookup, and both already stand at the strip's ends next to their pins. Moving them north would lengthen their pin paths by about 100 um, and the strip's critical wires, the result data into the reorder pairs and ``hdr_ready`` into the header output register's clock gates, touch neither. A narrower 2:1 outline would need a lower strip. The strip holds the next-hop banks (42 um high) and the reorder macros (28 um high) 16 um above the south edge, and the four slices' result wires cross the 40 to 56 um above them. No run has tried a lower strip.
+The outline follows from the crossing at the strip's middle, where reorder pair 4 stands under the channel between slices 1 and 2. About 1,000 result wires cross there, with the packet buses of slices 0 and 1 from the dispatcher in the east and the table buses of slices 2 and 3 from the register port in the west. The memories obstruct M1 to M4 only, so at that cut M6 offers about 1,290 tracks over the strip's height and M4 about 810 above the pairs and their 16 um output band, and the crossing needs about 58% of those 2,100 tracks before power straps (43% in release 1.0). At 640 x 320 um the same count would need about 67%, and at 672 x 336 um about 51%. The global route of release 1.1 (run r26) carries 1,565 nets across the middle gcell column, 561 on M2, 633 on M4 and 371 on M6, in a band about 35 um high under the slices, much as release 1.0's did in its taller strip; M6 over the pairs stays nearly idle. No gcell edge is short of tracks, 161 edges exceed the router's adjusted capacity by one track each (1,132 did in release 1.0), and detailed routing ends with no violation. The ends of the slice row held nothing in release 1.0; in release 1.1 the next-hop banks and the register port take them, and the strip keeps its tracks for the crossing.
 
-The strip height is set by the wires that converge on the reorder buffer. Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. 100 um gives about 3,600 horizontal tracks on M4 and M6, so the crossing needs about a third of them. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly. The slice's ``res_data`` pins run from byte 0 in the west to byte 63 in the east, in the order of the reorder pairs below, so that no result byte crosses more than the strip's width. The 2,048 result nets need repeaters across the strip, which the top's cell count includes.
+Each slice sends 512 data bits that spread over the full width, and about 1,024 of them cross the middle of the strip. Every signal that crosses the strip is registered at the slice's edge and at the top, except the result data, which goes from the slice's result register through the write mux into the reorder macros in one cycle, and ``res_ready``, which the slice uses directly. The slice's ``res_data`` pins run from byte 0 in the west to byte 63 in the east, in the order of the reorder pairs below, so that no result byte crosses more than the strip's width. The 2,048 result nets need repeaters across the strip, which the top's cell count includes.
 
 Clock, power and scan
 ---------------------
 
-The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. The ``reg_clk`` tree is local to the register port at the west end.
+The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. Before that, any buffer of the tree (other than the memories' own clock buffers) whose output slew exceeds 80 ps at SS on the tree stage's estimate is sized to a BUFx12f, so that no branch of port registers stands far after the mean. The ``reg_clk`` tree is local to the register port at the west end.
 
-The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size.
+The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
+
+The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -284,7 +286,7 @@ Budgets
 
 The decode budget is 952 ps less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The macros have only a typical timing view (0.7 V, 25 C), so their setup and clock-to-output at SS and FF are estimates from that view with a 10% derate.
 
-The paths that cross the slice's edge are budgeted as follows. Registered slice inputs have most of the cycle outside the slice. ``res_data`` leaves the slice's result register near its south edge and reaches the reorder macros through the write mux, and ``res_ready`` leaves the top's grant register and reaches the clock-gate enables of the slice's result register. The slice's share of each is stated in the constraints document. ``hdr_ready`` reaches the clock gates of the header output register, which stand above their pins across about 550 um of the south edge, within 952 less 430 less 30 ps, about 490 ps. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
+The paths that cross the slice's edge are budgeted as follows. Registered slice inputs have most of the cycle outside the slice. ``res_data`` leaves the slice's result register near its south edge and reaches the reorder macros through the write mux, and ``res_ready`` leaves the top's grant register and reaches the clock-gate enables of the slice's result register. The slice's share of each is stated in the constraints document. ``hdr_ready`` reaches the clock gates of the header output register, which stand above their pins across about 520 um of the south edge (550 um in release 1.0), within 952 less 430 less 30 ps, about 490 ps. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
 
 Sizing
 ------
@@ -339,5 +341,7 @@ The RTL is frozen at the revision that adds this section. Later RTL changes need
      - 4,038 um2
      - 4,327 um2
      - 693.792 x 345.6 um (die 696 x 348 um)
+
+The table holds the outlines at RTL freeze. Release 1.1 keeps the RTL, the slice and its outline, and gives the top a core of 653.84 x 325.84 um (die 656 x 328 um); see "Floorplan".
 
 The slice's outline is the one that 56% utilization gives at the planned height: 12,640 um2 of macros and the synthesized cells at the size of their scan flip-flops, over 0.56, divided by 241.92 um and rounded up to the 0.432 um step. Its planned cell count is corrected from 62,000 to the measured 21,780 synthesized cells, by the sizing rule, with the window at 128 bytes.
