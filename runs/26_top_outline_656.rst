@@ -3,7 +3,7 @@ The top in the 656 x 328 um outline
 
 Run ``r26``: the top of release 1.1 built in the planned outline, 656 x 328 um (215,168 um2), from
 the commits that set the outline, the closure stage's references and the outline judges, with the
-slice of release 1.0 unchanged (its DEF and GDS equal release 1.0's build, byte for byte). Every
+slice built as in release 1.0 (the same RTL, settings and steps; its closure stage repaired nothing). Every
 stage ran at 8 threads. A trial sign-off run of the top followed, without the slice's own run
 beside it. This is the only outline tried: it passed the three gates before detailed routing, and
 the congestion map gave no reason to step forward to 640 x 320 um.

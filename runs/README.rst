@@ -254,4 +254,44 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not recorded
 
-``r24`` is the run of record: ``signoff.csv`` holds its figures for all four configurations, written by ``--record``, and ``excerpts/*_r24.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
+   * - ``r26``
+     - top, release 1.1
+     - the 656 x 328 um outline through routing, and a trial sign-off of the top without the slice's run: 27 checks passed, ``clocks`` failed (port skew 61.7 ps)
+     - +32.0 at global route; closure +60.2; trial sign-off +62.3 (func SS)
+     - 0
+     - closure +12.9; trial sign-off +12.8 (func FF)
+     - no edge short of tracks; 161 edges over adjusted capacity by one track
+     - router 0; trial sign-off 0 beyond the stock rules in 436 of 2,178 windows
+     - 4,345
+
+   * - ``r27``
+     - top, release 1.1
+     - ``r26`` rebuilt from the clock tree with slow tree buffers sized up; partial sign-off (slack, clocks, power, drop) and a whole run of the slice
+     - top +56.2 (sign-off), closure +55.4
+     - 0
+     - top +12.85 (sign-off), closure +12.0
+     - no edge short of tracks; 150 edges over adjusted capacity by one track
+     - router 0
+     - 4,424
+
+   * - ``r28``
+     - both revisions, both levels, release 1.1
+     - ``make signoff`` on a clean checkout of commit ``1877364``: SIGNOFF PASS at all four configurations, flat timing and own checks passed, in 1 h 32 min
+     - slice +33.7, top +56.2, ECO slice +31.8, ECO top +56.2 (func SS); flat +54.8 and +31.6
+     - 0
+     - slice +10.6, top +12.85, ECO slice +10.6, ECO top +12.85 (func FF); flat +11.2 and +11.2
+     - as ``r27``
+     - 0 beyond the stock rules at every level; top 436 of 2,178 windows
+     - 5,405 and 4,424
+
+   * - ``r29``
+     - both revisions, release 1.1
+     - CI on a clean checkout of commit ``1877364``: 11 passed, 0 failed, in 26 minutes
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
+``r28`` is the run of record of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r28``'s figures for all four configurations, written by ``--record`` (it replaced ``r24``'s, which ``excerpts/*_r24.txt`` and ``r24``'s record keep), and ``excerpts/*_r28.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
