@@ -294,4 +294,14 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not recorded
 
+   * - ``r30``
+     - both revisions, release 1.1
+     - CI on a clean checkout of commit ``387f951`` (the code of ``1877364``, with the records of run ``r28``): 11 passed, 0 failed, in 20 minutes
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
 ``r28`` is the run of record of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r28``'s figures for all four configurations, written by ``--record`` (it replaced ``r24``'s, which ``excerpts/*_r24.txt`` and ``r24``'s record keep), and ``excerpts/*_r28.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
