@@ -98,7 +98,7 @@
      put_entry(7, 16, 4, 1'b1, 6, tag_of(7, 0));
      put_nexthop(0, 0, 1'b1);
      put_nexthop(1, 4, 1'b1);
-@@ -1853,6 +1907,222 @@
+@@ -1853,6 +1907,270 @@
      commit_raw(index, bytes, control);
    endfunction
  
@@ -259,6 +259,35 @@
 +    end
 +  end
 +
++  // reads decoded in an acceptance cycle whose skip the bypassed word decides otherwise than the macro's old word
++  int           accept_flag_set = 0;
++  int           accept_flag_clear = 0;
++
++  function automatic bit skips(logic [31:0] control, logic [1:0] payload_type);
++    return control[20] && control[21 + int'(payload_type)];
++  endfunction
++
++  for (genvar s = 0; s < 4; s++) begin : g_accept_bypass
++    bit accepting = 1'b0;
++    context_t decoded;
++    logic [31:0] bypassed;
++
++    // the model's decode variables hold the cycle that has just ended
++    always @(negedge clk) begin
++      decoded = model.g_slice[s].u_slice.decode;
++      bypassed = model.g_slice[s].u_slice.write_control;
++      if (accepting && decoded.issue && decoded.bypass && int'(decoded.index) == bypass_index && bypassed[5:0] != 6'd0
++          && bypassed[21 + int'(decoded.payload_type)]) begin
++        if (bypassed[20] && !skips(decoded.read_control, decoded.payload_type)) begin
++          accept_flag_set++;
++        end else if (!bypassed[20] && skips(decoded.read_control, decoded.payload_type)) begin
++          accept_flag_clear++;
++        end
++      end
++      accepting = check_core && model.g_slice[s].u_slice.write_valid && model.g_slice[s].u_slice.write_age == 8'd0;
++    end
++  end
++
 +  // reads of the committed entry decoded before, in and after the acceptance cycle
 +  function automatic int reads_around(int when);
 +    case (when)
@@ -274,6 +303,7 @@
 +  // a conditional entry in a bank that every slice reads in nearly every cycle, so that each commit is held and bypassed
 +  task automatic conditional_commits();
 +    int around [3];
++    int flips;
 +    for (int k = 0; k < 5; k++) begin
 +      if (k == 2) begin
 +        put_conditional(969, 40, 973, 1'b0, 7, 1'b1, 4'hf, tag_of(969, 0));
@@ -288,6 +318,8 @@
 +    end
 +    bypass_flag_set = 0;
 +    bypass_flag_clear = 0;
++    accept_flag_set = 0;
++    accept_flag_clear = 0;
 +    bypass_index = 969;
 +    start_traffic('{90});
 +    wait_cycles(200);
@@ -303,6 +335,17 @@
 +      endcase
 +      host_wait();
 +    end
++
++    // flag flipped under a full mask
++    // a read in the acceptance cycle then finds the macro's old word deciding the skip the other way, so the commits
++    // go on until each way has been read four times
++    flips = 0;
++    while (flips < 24 && (accept_flag_set < 4 || accept_flag_clear < 4)) begin
++      wait_cycles($urandom_range(37));
++      put_conditional(969, 12, 973, 1'b0, 3, flips % 2 == 1, 4'hf, tag_of(969, 9 + flips));
++      host_wait();
++      flips++;
++    end
 +    drain(4000);
 +    bypass_index = -1;
 +    for (int w = 0; w < 3; w++) begin
@@ -310,8 +353,13 @@
 +    end
 +    $display("bypassed reads of the conditional entry: %0d with the flag set, %0d with it clear", bypass_flag_set, bypass_flag_clear);
 +    $display("conditional entry reads decoded before %0d, in %0d, after %0d the acceptance cycle", around[0], around[1], around[2]);
++    $display("reads in the acceptance cycle that the bypass decides: %0d skip with the flag set, %0d keep with it clear, after %0d flips",
++             accept_flag_set, accept_flag_clear, flips);
 +    if (bypass_flag_set == 0 || bypass_flag_clear == 0) begin
 +      bench_fail("no bypassed read saw each value of the flag");
++    end
++    if (accept_flag_set == 0 || accept_flag_clear == 0) begin
++      bench_fail("no read in an acceptance cycle took the skip from the bypass against the macro's word, for each value of the flag");
 +    end
 +    if (around[0] == 0 || around[1] == 0 || around[2] == 0) begin
 +      bench_fail("conditional entry reads did not meet the acceptance cycle");
@@ -321,7 +369,7 @@
    initial begin
      #1ps;
      void'($urandom(seed));
-@@ -1868,6 +2138,7 @@
+@@ -1868,6 +2186,7 @@
        "commit_accept": begin
          cycle_limit = 20000;
          test_commit_accept();
@@ -329,7 +377,7 @@
        end
        "core_reset": begin
          cycle_limit = 30000;
-@@ -1884,6 +2155,7 @@
+@@ -1884,6 +2203,7 @@
        "errors": begin
          cycle_limit = 40000;
          test_errors();
