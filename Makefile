@@ -26,10 +26,10 @@ TOP_MEMORY_LIBS := $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/
 
 # scripts behind each stage, per level
 FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
-PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
+PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl spares.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
 CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl) $(TOOLS_DIR)/clock_trunk.tcl
 floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
-place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl $(PLACE_COMMON)
+place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl flow/$(1)/spares.tcl $(PLACE_COMMON)
 cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) constraints/$(1).func.sdc
 route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_route.tcl
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl

@@ -1,4 +1,5 @@
 source $::env(COMMON_DIR)/scan_stitch.tcl
+source $::env(LEVEL_DIR)/spares.tcl
 
 set block [ord::get_db_block]
 set flops [scan_flops]
