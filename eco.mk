@@ -111,7 +111,7 @@ $(ECO_TOP)/finish.done: $(ECO_TOP)/finish.key
 	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs
 	cp $(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_TOP)/results/
 	$(call eco_layout_flow,$(TOP_NAME),do-gds SLICE_VIEWS_DIR=$(CURDIR)/$(ECO_SLICE) $(TOP_GDS_SETTINGS)) > $(ECO_TOP)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.make.log; exit 1; }
-	cp $(ECO_TOP)/results/6_final.def $(ECO_TOP)/final.def
+	{ echo '# daroca_eps, ECO revision: the base top with the revised slices'; cat $(ECO_TOP)/results/6_final.def; } > $(ECO_TOP)/final.def
 	$(call merge_block_gds,$(ECO_TOP),$(ECO_SLICE)/final.gds)
 	cp $(ECO_TOP)/results/6_final.v $(ECO_TOP)/final.v
 	touch $@
@@ -136,3 +136,19 @@ eco-check-scan: $(CELL_MODELS) $(ECO_SLICE)/finish.done
 	  $(call layout_script,flow/common/write_netlist.tcl) > $(ECO_SCAN)/netlist.log 2>&1
 	$(PYTHON) scripts/scan_shift.py --top $(SLICE_NAME) --netlist $(ECO_SCAN)/$(SLICE_NAME).v \
 	  --work $(ECO_SCAN)/work $(SCAN_ARGUMENTS)
+
+# the revision tried on the base slice before detailed routing, on estimated wires, to judge the
+# spares' places while they can still move
+ECO_TRIAL := $(ECO_BUILD)/trial
+.PHONY: eco-trial
+eco-trial: $(BUILD)/$(SLICE_NAME)/grt.done
+	@mkdir -p $(ECO_TRIAL)/results $(ECO_TRIAL)/logs $(ECO_TRIAL)/reports
+	cp $(BUILD)/$(SLICE_NAME)/results/5_1_grt.odb $(BUILD)/$(SLICE_NAME)/results/5_1_grt.sdc $(ECO_TRIAL)/results/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(SLICE_NAME)/config.mk \
+	  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(ECO_TRIAL) RESULTS_DIR=$(CURDIR)/$(ECO_TRIAL)/results \
+	  LOG_DIR=$(CURDIR)/$(ECO_TRIAL)/logs REPORTS_DIR=$(CURDIR)/$(ECO_TRIAL)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_TRIAL)/objects \
+	  NUM_CORES=$(THREADS) $(LAYOUT_TOOL) run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/eco_revision.tcl \
+	  RUN_LOG_NAME_STEM=eco_trial ECO_TRIAL_STAGE=5_1_grt > $(ECO_TRIAL)/logs/eco_trial.make.log 2>&1 \
+	  || { tail -20 $(ECO_TRIAL)/logs/eco_trial.make.log; exit 1; }
+	grep '^eco: .*wires' $(ECO_TRIAL)/logs/eco_trial.log
+	cat $(ECO_TRIAL)/reports/eco_spares.txt

@@ -67,11 +67,10 @@ load_ff = 5.0
 
 [frozen]
 start = "build/eps_slice/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_bank*.control[20]$_DFF_P_", "u_bank*.control[21]$_DFF_P_", "u_bank*.control[22]$_DFF_P_", "u_bank*.control[23]$_DFF_P_", "u_bank*.control[24]$_DFF_P_"]
-reason = "the revision is a script on the routed base, which adds cells and moves none: the 20 new control flip-flops join existing leaves of the frozen clock tree, and logic and wires change around them"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the revision is a change of metal and via layers on the routed base: the patch takes spare cells of the base, and only their wiring and that of the nets they join changes"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 250
+max = 0
