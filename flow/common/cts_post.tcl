@@ -122,6 +122,23 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+
+# once the tree's repair has buffered them, the nets between the ports and their buffers are held,
+# where a level asks for it: a later repair once hung a gate on the net of the top's hdr_ready, which
+# sign-off wants behind a buffer
+if {[info exists ::env(HOLD_PORT_NETS)] && $::env(HOLD_PORT_NETS)} {
+    set held 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "ports: $held port nets held"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -51,6 +51,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export HOLD_PORT_NETS = 1
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
