@@ -18,7 +18,7 @@ The block comes in two revisions with the same ports, outline and pins.
      - The frozen RTL (specification, section "RTL freeze").
      - ``build/handoff/base``
    * - ECO
-     - The base with conditional push entries (specification, section "ECO revision"). Control word bit 20 marks an entry as conditional and bits 24:21 are a mask of payload types. A conditional entry whose mask bit 21 + ``desc_payload_type`` is set is skipped as an entry of length 0, with the outcomes given in the interface document, section "Tables". The change lies inside the slice.
+     - The base with conditional push entries (specification, section "ECO revision"). Control word bit 20 marks an entry as conditional and bits 24:21 are a mask of payload types. A conditional entry whose mask bit 21 + ``desc_payload_type`` is set is skipped as an entry of length 0, with the outcomes given in the interface document, section "Tables". The change lies inside the slice, and from release 1.2 it is made in the metal and via layers alone, on the base's spare cells (specification, section "Spare cells").
      - ``build/handoff/eco``
 
 The base ignores control word bits 31:20, so a table written with those bits at zero behaves the same in both revisions. Each revision has its own views, and the chip must take every view of a block from the same revision.
@@ -156,13 +156,13 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.60% on ``VDD`` and 0.58% on ``VSS`` in both revisions (run r28, as in run r24)
+     - 0.73% on ``VDD`` and 0.75% on ``VSS`` in both revisions (run r32; release 1.1: 0.60% and 0.58%, run r28)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r28; release 1.0: 1.73% and 1.76%, run r24)
+     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r32, as in run r28; release 1.0: 1.73% and 1.76%, run r24)
 
-The macro powers that the drop budget assumes are 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
+The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
 Scan
 ----
@@ -177,23 +177,33 @@ Every flip-flop is a scan flip-flop except the first two stages of each reset sy
      - Path
      - Flip-flops
      - Output
-   * - 0, 1, 3, 6, 12, 14
+   * - 0, 4, 12, 14
      - ``clk``
-     - ``scan_in[c]``, part of 249 top flip-flops, chains 2(c mod 4) and 2(c mod 4) + 1 of slice ``u_slice{c/4}``, the rest of the top flip-flops, ``scan_out[c]``
-     - 2,554
+     - ``scan_in[c]``, part of 251 top flip-flops, chains 2(c mod 4) and 2(c mod 4) + 1 of slice ``u_slice{c/4}``, the rest of the top flip-flops, ``scan_out[c]``
+     - 2,570
      - true
-   * - 2, 4, 5, 7 to 11, 13, 15
+   * - 3, 5, 11, 13
      - ``clk``
-     - as above, with 248 top flip-flops
-     - 2,553
+     - as above, with 251 top flip-flops
+     - 2,571
+     - inverted
+   * - 1, 7, 9, 15
+     - ``clk``
+     - as above, with 250 top flip-flops
+     - 2,570
+     - true
+   * - 2, 6, 8, 10
+     - ``clk``
+     - as above, with 250 top flip-flops
+     - 2,569
      - inverted
    * - 16
      - ``reg_clk``
      - the register port's flip-flops
-     - 469
+     - 471
      - inverted
 
-Each slice of the base has eight chains of 1,152 (even chains) and 1,153 flip-flops (odd chains), which the top joins in pairs. In the ECO revision each bank's five new control flip-flops join the chain of its other control bits, so slice chains 2 and 3 hold 1,162 and 1,163 flip-flops, and the top's chains that contain them grow by 10. No chain mixes clocks. The SRAM macros are not in the chains.
+Each slice has eight chains, of 1,159 flip-flops (chains 0 and 4) and 1,160 (the others), which the top joins in pairs. The counts include the spare flip-flops (58 a slice and 36 at the top, two of them on ``reg_clk``), and each bank's spare flip-flops stand in a chain with its control bits. The ECO revision takes 20 of the slice's spare flip-flops for its new control bits and changes no chain. No chain mixes clocks. The SRAM macros are not in the chains.
 
 To shift, hold ``scan_mode``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` high, and pulse ``clk`` and ``reg_clk`` at up to 100 MHz. The project's scan check shifts every chain in simulation with both clocks pulsed together. A capture cycle has ``scan_en`` low. The mode ``shift`` of the constraints times this test, with ``scan_mode`` held at 1 and ``scan_en`` timed as an input with 4.0 ns outside against both clocks. The mode ``func`` holds both test inputs at 0, and the chip must do the same.
 
@@ -248,7 +258,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Both revisions are signed off at both levels. Release 1.1 is commit ``1877364``; one ``make signoff`` on a clean checkout of it (run r28) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline; its views are not interchangeable with release 1.1's. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
+Both revisions are signed off at both levels. Release 1.2 is commit ``a7ccfd4``; one ``make signoff`` on a clean checkout of it (run r32) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with the floorplan check and the project's own checks passing. Flat timing across the hierarchy failed hold at SS in both revisions (see "Known weaknesses"), so release 1.2 is not complete. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.2 differs from release 1.1 (commit ``1877364``, run r28) by the spare cells, which change every layout of both levels, so its views replace release 1.1's; the outlines, pins and pin order are the same. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -256,11 +266,18 @@ Known weaknesses
 ----------------
 
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
-- The slices' registers stand 19.5 to 27.5 ps after the top's on average at SS on extracted wires (top 637.5 ps; run r27, the same layout as r28). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
-- The outline was judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. That estimate reads low: 0.49% on release 1.0's design, where sign-off read 1.73%, and 0.64% on release 1.1's placed design, where sign-off read 1.67% on the routed one.
+- The slices' registers stand 22.7 to 24.4 ps after the top's on average at SS on extracted wires (top 680.9 ps; run r32; release 1.1: 19.5 to 27.5 ps after 637.5 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
+- An outline is judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. From release 1.2 it reads 4 to 18% above sign-off on the routed tops of releases 1.0 and 1.1, where the slices set the worst drop, and up to 15% below beside the memories (specification, section "Clock, power and scan"). Its solver divides the grid differently from sign-off's, and the flow's extraction gives M8 and M9 0.336 and 0.356 ohm a square where sign-off takes M7's 0.401. The estimate of release 1.1, run again on run r28's global-routed top, read 1.23% and 0.71% where run r26 had recorded 0.64% and 0.42% on its own build; r26's database is gone, so that difference was not traced.
+- Flat timing fails hold at SS by 14.7 ps (ECO revision 14.3 ps) on the descriptor inputs into the descriptor buffer (``desc_entropy[12]`` into ``u_desc_buffer.entry[55]``, run r32). Sign-off reads the same paths at +4.3 ps. The two differ in the inputs' reference, the mean clock arrival, which flat timing takes over the slices' registers as well. The margin was lost when the top began to hold its port nets after the tree's repair.
+- The slice's setup margin is +12.3 ps at SS, on the table and packet inputs (``tbl_wdata[9]`` into ``in_wdata[9]``), where release 1.1 had +33.7 ps. The hold buffers on those inputs came out slower when the slice's tree was rebuilt with the spares, and they leave +28.2 ps of hold at FF (release 1.1: +18.0 ps). The top reaches these inputs with far more than the slice's budget (flat timing, paths into the slices).
+- The top's hold margin is +4.3 ps at SS, on the descriptor inputs (``desc_entropy[12]`` into the descriptor buffer), and +9.3 ps at FF, where release 1.1 had +41 ps at SS on the same inputs. The top holds its port nets after the tree's repair, so the later hold repairs put no buffer on them, and the flow repairs hold at FF alone.
+- The top's ``clk`` insertion delay grew from 465.3 to 738.3 ps (run r28) to 509.4 to 798.7 ps (run r32), with the top's registers 47 ps later on average. The specification, section "Clock, power and scan", names what sets it; the cause of the extra depth was not traced.
 - The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.
-- The frozen check of the ECO revision's top holds it to the base's netlist, because sign-off refuses the base's own final DEF as a start. The ECO top's DEF is a copy of the base's, made by the build.
+- The ECO revision leaves the top's own layout as the base's. Its DEF is the base's behind a comment line that names the revision, because sign-off refuses a frozen start that is the final layout byte for byte. With that line the frozen check compares every kept aspect of the two DEFs and finds them equal.
+- The revision takes 11 of the stage 2 group's 12 AO21x2 and 11 of its 16 INVx2, so a later change of the length force would have to be built from the group's OR2x2 and AND3x2 or from the grid's cells.
+- The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off, since the base's repair after detailed routing had not yet run. It judges the spares' places only roughly.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
 - The bench's check that commits meet packet starts in their acceptance cycle rests on a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently.
+- The ECO revision's ``commit_accept`` run fails on 8 of 30 bench seeds with "next-hop lookups did not meet the acceptance cycle", before and after release 1.2's change to it. The design descriptions run the default seed, which passes, so the seed dependence stays unfixed.

@@ -233,7 +233,9 @@ Clock, power and scan
 
 The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. Before that, any buffer of the tree (other than the memories' own clock buffers) whose output slew exceeds 80 ps at SS on the tree stage's estimate is sized to a BUFx12f, so that no branch of port registers stands far after the mean. The ``reg_clk`` tree is local to the register port at the west end.
 
-The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
+The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. In release 1.2 (run r32) the top's registers stand at 680.9 ps on average and each slice's 22.7 to 24.4 ps after them. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
+
+The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). In release 1.1 it was 465.3 to 738.3 ps (run r28), and in release 1.2 it is 509.4 to 798.7 ps (run r32). Both ends are reorder memories' ``rclk`` pins. The depth of the tree is set by the slices. A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. The top's registers therefore stand at 615 to 667 ps at SS in release 1.1 (run r28). In release 1.2 they stand at 641 to 713 ps (685 ps on average, 47 ps later) and the slices' clock pins about 55 ps later than in release 1.1. The rebuilt tree is deeper, with the spares' flip-flops among its sinks, and the cause of the extra depth was not traced further. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers. They set both ends of the range.
 
 The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
@@ -259,7 +261,9 @@ The top's power grid ends in vertical M9 straps, which are the block's supply pi
      - 0.216 um wide, every 5.4 um; over each memory 0.12 um wide, every 1.08 um
      - the M2 and M1 rails and each memory's M4 supply bars
 
-The slices draw most of the current through their M6 supply pins, so the M7 straps stand close enough that no pin carries its current far along M6. The memories' M4 supply bars are 0.096 um wide, so M5 straps cross each of them every 1.08 um. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, using the macro powers of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64).
+The slices draw most of the current through their M6 supply pins, so the M7 straps stand close enough that no pin carries its current far along M6. The memories' M4 supply bars are 0.096 um wide, so M5 straps cross each of them every 1.08 um. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, with each memory at its timing view's power plus the macro power of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64), as sign-off counts it.
+
+The top's static drop is estimated before detailed routing, on the global-routed database, by ``make outline-judges``, since sign-off's drop check needs routed nets. The estimate solves the top's grid from the bump points of the sign-off configuration at 0.7 V. Each slice draws the power of the slice's own sign-off, fed at the middle of each of its M6 supply straps as sign-off's drop check feeds a block, and each memory draws the timer's power plus its configured power. Up to release 1.1 the estimate spread each slice's current along its straps and gave the memories only their configured power, so it read about a quarter of sign-off's drop (0.49% where sign-off read 1.73% on release 1.0). It now reads the same on the global-routed and the routed databases, and 4 to 5% above sign-off on VDD and 14 to 18% above on VSS on the routed tops of releases 1.0 and 1.1 (1.80% and 2.01% where sign-off read 1.73% and 1.76%, run r24, and 1.76% and 2.00% where sign-off read 1.67% and 1.70%, run r28). The slices set the worst drop on both rails, and there the estimate reads high. Beside the memories it reads up to 15% low. An outline is taken on when the estimate stays under 2.4% on both rails with its worst point at the slices (the limit plus the estimate's over-read), and an outline whose worst point lies at the memory rows is judged from the voltage map.
 
 Each slice has eight scan chains. Each of the top's 16 ``clk`` chains holds two slice chains and a share of the top's own ``clk`` flops, and a 17th chain holds the ``reg_clk`` flops, so no chain mixes clocks and none ends on a synchronizer's first stage. Shift runs at 100 MHz.
 
@@ -319,7 +323,69 @@ The ECO revision adds conditional push entries. Control word bit 20 is a conditi
 
 The skip is decided in stage 2 from bits 24:20 of the selected word and the payload type held in the context. The forced length is what the offset subtraction, the field-insert precompute, stage 3 and the next decode read, so the decode stage still starts from plain registers and a thread that holds for a full completion queue keeps the forced length. The flag and the mask come from the same selected word as the length and the next pointer, from the bank's control register or from the pending-write register when bypassed, so the whole-entry rule of "Table writes" covers them. A skipped entry takes exactly the cycles of an entry of length 0.
 
-The change is 20 flops and a few gates for the mask bit select and the length force, and the placement leaves room for them near the stage 2 selection. At synthesis the slice goes from 21,780 to 21,796 cells, from 9,220 to 9,240 registers and from 16,142.8 to 16,151.2 um2.
+At synthesis the patched slice goes from 21,780 to 21,796 cells, from 9,220 to 9,240 registers and from 16,142.8 to 16,151.2 um2. From release 1.2 the layout of the revision is a change of metal and via layers on the base's spare cells (section "Spare cells"). The new control bits take each bank's spare flip-flops, and the selects, the mask select, the skip and the length force take the stage 2 group. Each length bit is cut where the word select ends, and the AND-OR gate that forces it drives the cut net's loads within 15 um of the cut. Loads farther away take a second gate, and an inverter or buffer behind the gate gives its loads farther than 15 um to a spare of the same kind, because the new gate leaves that path no time for a long wire. The revision takes 82 spares: 20 flip-flops, the patch's 54 gates and 8 more for the far loads (5 AND-OR gates and 3 inverters).
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2, so that a revision can be made in the metal and via layers alone. The layout flow adds them after global placement, ahead of the scan stitch, from the list of each level (``flow/eps_slice/spares.tcl``, ``flow/daroca_eps/spares.tcl``), and a revision finds them by name (``spare_GROUP_INDEX``). Gate inputs are tied low through a tie cell of the group and outputs are left open. Gates and ties are marked dont_touch, so repair neither sizes nor removes them. The spare flip-flops are SDFHx1 scan flip-flops. They are ordinary sinks for the tree builder, which refuses a dont_touch sink, and the scan stitch puts them into the chains of their region.
+
+.. list-table:: Slice spare cells
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Cells
+     - Count
+   * - ``bank0`` to ``bank3``
+     - at the centre of each bank's control register, on its gated clock and in its scan chain
+     - 6 SDFHx1 (RVT)
+     - 24
+   * - ``stage2``
+     - at the centre of the word select's outputs into ``r2_control``
+     - 16 INVx2, 8 AND3x2, 40 OR2x2, 8 AO222x2, 8 AO221x2, 8 NOR2x2, 2 AOI22x1, 2 AOI221x1, 12 AO21x2 and 4 BUFx4 (SLVT), a tie
+     - 109
+   * - ``type``
+     - at the centre of the payload-type registers
+     - 4 INVx3 and 2 BUFx6f (SLVT), a tie
+     - 7
+   * - ``grid00`` to ``grid33``
+     - 34 points of a 25 um grid over the standard-cell area
+     - at each point 2 INVx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, AO22x1 and an SDFHx1 on ``clk`` (RVT), a tie
+     - 306
+
+The revision needs five control bits a bank, and six leave one spare a bank. The stage 2 group holds twice the patch's gates of each type when the patch is mapped onto the spare types (8 INVx2, 4 AND3x2, 20 OR2x2, 4 AO222x2, 4 AO221x2, 4 NOR2x2, an AOI22x1, an AOI221x1 and 6 AO21x2, with 2 INVx3 at the payload type). The revision as routed takes 8 more of them for the length force's far loads. It is SLVT because the patch adds stages to stage 2's worst paths, and it holds the selects of bits 24:20 from the four banks and from the pending-write register as well as the mask select, the skip and the length force. The payload type is held about 150 um from stage 2, so its strong drivers stand beside its registers. The grid's points lie every 25 um from 12.5 um inside the core. A point inside a macro or its 3 um halo moves out of it if a free spot lies within 5 um, and is dropped otherwise. That leaves three columns of ten points in the channels between the banks (x = 37.6, 63.6 and 90.6 um) and four points in the south band and beside the outer control macros, so each type recurs about every 25 um. The kit has no MUX2, and an AO22 with one of the cluster's inverters stands for one.
+
+Until a revision takes them, each bank's spare flip-flops load copies of control bits 14 to 19 from the control macro. Sign-off's equivalence check leaves a gated register that nothing in the RTL matches undecided once its output reaches a scan input, and it proves a copy of a control bit as a cloned register. The grid's flip-flops have D tied low.
+
+The top holds 36 clusters of the grid's kind (324 cells), about 1% of its placed cell area (3,810 um2 over 1.08 um2 a cluster). They stand in the squares of a 25 um grid that hold the most cells, where the registers of the dispatcher, the reorder logic, the register port and the header output registers count four times, each at the centre of its square's cells. A cluster among ``reg_clk`` registers has its flip-flop on ``reg_clk``. The revision uses none of the top's spares.
+
+.. list-table:: Share of the spare cells (run r32)
+   :header-rows: 1
+
+   * - Level
+     - Spare cells
+     - Of the cells
+     - Area (um2)
+     - Of the cell area
+     - Power on the workload
+     - Of the clock and register power
+   * - ``eps_slice``
+     - 446, 58 of them flip-flops
+     - 1.35% of 33,115
+     - 57.5
+     - 1.06% of 5,447 um2
+     - 50.5 uW, 48.6 uW of it in the flip-flops
+     - 0.48% of 10.2 mW (clock buffers 3.30 mW, registers' internal power 6.90 mW)
+   * - ``daroca_eps``
+     - 324, 36 of them flip-flops
+     - 0.86% of 37,688
+     - 38.8
+     - 0.82% of 4,709 um2
+     - 43.9 uW, all in the flip-flops
+     - 1.03% of 4.26 mW (clock buffers 2.32 mW, registers' internal power 1.94 mW)
+
+The cells and areas are sign-off's, which count the standard cells other than fill and decaps. The power is sign-off's, at TT on the sustained workload. The spare gates draw only leakage, since their inputs are tied, and nearly all of the spares' power is the clock pins of their flip-flops.
 
 RTL freeze
 ----------

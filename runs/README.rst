@@ -304,4 +304,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not recorded
 
-``r28`` is the run of record of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r28``'s figures for all four configurations, written by ``--record`` (it replaced ``r24``'s, which ``excerpts/*_r24.txt`` and ``r24``'s record keep), and ``excerpts/*_r28.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by it; the slices' figures are the same as in ``r13`` and ``r17``, since the layouts repeat. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
+   * - ``r31``
+     - both levels, both revisions, release 1.2 under way
+     - builds with spare cells and the metal-only revision on the working tree; whole sign-off of both slices and partial sign-off of both tops: equivalence of the control spares, the stage 2 path, the top's port buffers
+     - ECO stage 2 -21.7, then +14.6 (router's wires); ECO slice -1.7, then +11.5 (sign-off)
+     - 0
+     - slice +15.7, ECO slice +15.3 (sign-off)
+     - no edge short of tracks
+     - 0 router violations; slice DRC 0 beyond the stock rules
+     - 5,447 and 4,709
+
+   * - ``r32``
+     - both revisions, both levels, release 1.2
+     - ``make signoff`` on a clean checkout of commit ``a7ccfd4``: SIGNOFF PASS at all four configurations, floorplan check and own checks passed, flat timing failed hold at SS in both revisions (-14.7 and -14.3 ps), in 1 h 24 min
+     - slice +12.3, top +64.8, ECO slice +11.5, ECO top +64.8 (func SS); flat +42.4 and +23.5
+     - 0
+     - slice +15.7, top +4.3, ECO slice +15.3, ECO top +4.3 (every corner); flat -14.7 and -14.3 (SS), failed
+     - no edge short of tracks
+     - 0 beyond the stock rules at every level; top 436 of 2,178 windows
+     - 5,447 and 4,709
+
+``r32`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r32``'s figures for all four configurations, written by ``--record`` (it replaced ``r28``'s, which ``excerpts/*_r28.txt`` and ``r28``'s record keep, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r32.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
