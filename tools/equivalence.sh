@@ -43,11 +43,45 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_ou
   -o in/ref.v --findings in/findings.txt "${rtl_files[@]}" > ref.log 2>&1
 
 # the netlist's copy keeps scan_out as an inner wire, and box pins named in EQUIVALENCE_REWIRE
-# (INSTANCE.PIN[BIT]=NET) take the RTL's nets again, where stitching drives them from new flops
-python3 - "$netlist" in/net.v "$top" "${EQUIVALENCE_REWIRE:-}" <<'PY'
+# (INSTANCE.PIN[BIT]=NET) take the RTL's nets again, where stitching drives them from new flops.
+# Cells whose names start with EQUIVALENCE_DROP leave the copy, their outputs held low, if those reach
+# scan inputs alone: eqcheck finds no partner for spare flip-flops and then stops undecided.
+python3 - "$netlist" in/net.v "$top" "${EQUIVALENCE_REWIRE:-}" "${EQUIVALENCE_DROP:-}" <<'PY'
 import re, sys
-source, target, top, rewire = sys.argv[1:5]
+source, target, top, rewire, drop = sys.argv[1:6]
 text = open(source).read()
+if drop:
+    outputs = set()
+    def leave_out(match):
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+            if pin in ("Q", "QN", "Y", "L", "H") and net.strip():
+                outputs.add(net.strip())
+        return ""
+    cell = re.compile(r"(?ms)^ (\S+) (" + re.escape(drop) + r"\S*)\s+\((.*?)\);\n")
+    text, count = cell.subn(leave_out, text)
+    loads = {}
+    for master, name, pins in re.findall(r"(?ms)^ (\S+) (\S+)\s+\((.*?)\);\n", text):
+        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        for pin, net in connections.items():
+            loads.setdefault(net, []).append((master, pin, connections.get("Y", "")))
+    # through buffers of the scan path to scan inputs only
+    queue = list(outputs)
+    while queue:
+        net = queue.pop()
+        for master, pin, output in loads.get(net, []):
+            if pin == "SI":
+                continue
+            if re.match(r"(BUF|HB)", master) and pin == "A" and output:
+                queue.append(output)
+                continue
+            if pin in ("Q", "QN", "Y"):
+                continue
+            sys.exit(f"equivalence: {net}, behind a cell left out, reaches {master} pin {pin}")
+    start = text.index(f"module {top}")
+    end = text.index("endmodule", start)
+    ties = "".join(f" assign {net} = 1'b0;\n" for net in sorted(outputs) if net in loads)
+    text = text[:end] + ties + text[end:]
+    print(f"equivalence: {count} cells named {drop}* left out of the netlist's copy, their outputs held low")
 for item in rewire.split():
     pin_ref, net = item.split("=")
     instance, pin = pin_ref.split(".", 1)
