@@ -47,7 +47,7 @@ ci-equivalence-slice ci-equivalence-top: ci-equivalence-%:
 	@mkdir -p $(CI_OUT)/$*
 	printf '%s\n' $(if $(filter slice,$*),$(SLICE_RTL),$(TOP_RTL)) > $(CI_OUT)/$*/rtl.f
 	LAYOUT_ODB=$(CI_LAST_ODB_$*) LAYOUT_NETLIST=$(CI_OUT)/$*/last.v $(call layout_script,flow/common/write_netlist.tcl)
-	EQUIVALENCE_REWIRE='$(CI_REWIRE_$*)' $(call prove_equal,$(CI_TOP_$*),$(CI_OUT)/$*/rtl.f,$(CI_OUT)/$*/last.v,$(CI_OUT)/$*/equivalence,$(CI_MEMORIES_$*),$(CI_CLOCKS_$*),$(CI_BOXES_$*))
+	EQUIVALENCE_REWIRE='$(CI_REWIRE_$*)' EQUIVALENCE_DROP='$(CI_DROP_$*)' $(call prove_equal,$(CI_TOP_$*),$(CI_OUT)/$*/rtl.f,$(CI_OUT)/$*/last.v,$(CI_OUT)/$*/equivalence,$(CI_MEMORIES_$*),$(CI_CLOCKS_$*),$(CI_BOXES_$*))
 
 CI_TOP_slice := $(SLICE_NAME)
 CI_TOP_top := $(TOP_NAME)
@@ -62,6 +62,10 @@ CI_BOXES_top := $(SLICE_NAME)
 # the stitching feeds each slice's even scan inputs from the top's flip-flops; the RTL wires them to
 # the scan_in ports, and with scan_en low neither value reaches a functional output
 CI_REWIRE_slice :=
+# the base's spare cells reach the rest only at scan inputs, which scan_en holds off, so the proof
+# leaves them out of the netlist's copy
+CI_DROP_slice := spare_
+CI_DROP_top := spare_
 CI_REWIRE_top := $(foreach k,0 1 2 3,$(foreach i,0 1 2 3,u_slice$(k).scan_in[$(shell echo $$((2 * $(i))))]=scan_in[$(shell echo $$((4 * $(k) + $(i))))]))
 
 ci-floorplan:
