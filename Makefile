@@ -147,12 +147,13 @@ endef
 # a repair round on the routed design, timed on sign-off's extraction of it; it writes 5_route.odb
 # again from the router's 5_route_router.odb
 define closure_stage
-$(eval $(call content_key,$(BUILD)/$(1)/closure.key,$(BUILD)/$(1)/route.key flow/common/closure.tcl flow/common/closure_reference.tcl flow/common/closure_util.tcl flow/$(1)/config.mk,,$(BUILD)/$(1)/route.done))
+$(eval $(call content_key,$(BUILD)/$(1)/closure.key,$(BUILD)/$(1)/route.key flow/common/closure.tcl flow/common/closure_slow_hold.tcl flow/common/closure_reference.tcl flow/common/closure_util.tcl flow/$(1)/config.mk,,$(BUILD)/$(1)/route.done))
 $(BUILD)/$(1)/closure.done: $(BUILD)/$(1)/closure.key
 	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D layout=routed -j $(THREADS) --out $(BUILD)/$(1)/closure/signoff > $(BUILD)/$(1)/logs/closure_signoff.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/closure_signoff.log; exit 1; }
 	for step in pick check; do for corner in slow fast; do \
 	  $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure_reference.tcl RUN_LOG_NAME_STEM=closure_$$$${step}_$$$$corner CORNERS=$$$$corner CLOSURE_STEP=$$$$step CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure) || exit 1; done; done
 	$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure.tcl RUN_LOG_NAME_STEM=closure CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure)
+	$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure_slow_hold.tcl RUN_LOG_NAME_STEM=closure_slow_hold CORNERS=slow CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure)
 	touch $$@
 $(1)-route: $(BUILD)/$(1)/closure.done
 endef
