@@ -44,44 +44,60 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_ou
 
 # the netlist's copy keeps scan_out as an inner wire, and box pins named in EQUIVALENCE_REWIRE
 # (INSTANCE.PIN[BIT]=NET) take the RTL's nets again, where stitching drives them from new flops.
-# Cells whose names start with EQUIVALENCE_DROP leave the copy, their outputs held low, if those reach
-# scan inputs alone: eqcheck finds no partner for spare flip-flops and then stops undecided.
+# Cells whose names start with EQUIVALENCE_DROP leave the copy, their outputs held low, where those
+# reach scan inputs alone: eqcheck finds no partner for spare flip-flops and then stops undecided.
 python3 - "$netlist" in/net.v "$top" "${EQUIVALENCE_REWIRE:-}" "${EQUIVALENCE_DROP:-}" <<'PY'
 import re, sys
 source, target, top, rewire, drop = sys.argv[1:6]
 text = open(source).read()
 if drop:
-    outputs = set()
-    def leave_out(match):
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
-            if pin in ("Q", "QN", "Y", "L", "H") and net.strip():
-                outputs.add(net.strip())
-        return ""
-    cell = re.compile(r"(?ms)^ (\S+) (" + re.escape(drop) + r"\S*)\s+\((.*?)\);\n")
-    text, count = cell.subn(leave_out, text)
+    instance = re.compile(r"(?ms)^ (\S+) (\S+)\s+\((.*?)\);\n")
+    cells = {}
     loads = {}
-    for master, name, pins in re.findall(r"(?ms)^ (\S+) (\S+)\s+\((.*?)\);\n", text):
+    for match in instance.finditer(text):
+        master, name, pins = match.groups()
         connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        cells[name] = (master, connections, match.span())
         for pin, net in connections.items():
-            loads.setdefault(net, []).append((master, pin, connections.get("Y", "")))
-    # through buffers of the scan path to scan inputs only
-    queue = list(outputs)
-    while queue:
-        net = queue.pop()
-        for master, pin, output in loads.get(net, []):
-            if pin == "SI":
-                continue
-            if re.match(r"(BUF|HB)", master) and pin == "A" and output:
-                queue.append(output)
-                continue
-            if pin in ("Q", "QN", "Y"):
-                continue
-            sys.exit(f"equivalence: {net}, behind a cell left out, reaches {master} pin {pin}")
+            if pin not in ("Q", "QN", "Y", "L", "H"):
+                loads.setdefault(net, []).append((name, pin))
+    def outputs(name):
+        return [net for pin, net in cells[name][1].items() if pin in ("Q", "QN", "Y", "L", "H") and net]
+    # a named cell leaves the copy while its outputs reach only scan inputs, through the scan path's
+    # buffers, or cells that leave too; the others stay, as the revision's wired spares do
+    leaving = set(name for name in cells if name.startswith(drop))
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(leaving):
+            queue = outputs(name)
+            seen = set()
+            stays = False
+            while queue and not stays:
+                net = queue.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for load, pin in loads.get(net, []):
+                    master = cells[load][0]
+                    if pin == "SI" or load in leaving:
+                        continue
+                    if re.match(r"(BUF|HB)", master) and pin == "A":
+                        queue.extend(outputs(load))
+                        continue
+                    stays = True
+            if stays:
+                leaving.discard(name)
+                changed = True
+    held = sorted(set(net for name in leaving for net in outputs(name)))
+    for name in sorted(leaving, key=lambda name: cells[name][2][0], reverse=True):
+        begin, finish = cells[name][2]
+        text = text[:begin] + text[finish:]
     start = text.index(f"module {top}")
     end = text.index("endmodule", start)
-    ties = "".join(f" assign {net} = 1'b0;\n" for net in sorted(outputs) if net in loads)
-    text = text[:end] + ties + text[end:]
-    print(f"equivalence: {count} cells named {drop}* left out of the netlist's copy, their outputs held low")
+    text = text[:end] + "".join(f" assign {net} = 1'b0;\n" for net in held if net in loads) + text[end:]
+    kept = sum(1 for name in cells if name.startswith(drop)) - len(leaving)
+    print(f"equivalence: {len(leaving)} cells named {drop}* left out of the netlist's copy, their outputs held low, {kept} kept")
 for item in rewire.split():
     pin_ref, net = item.split("=")
     instance, pin = pin_ref.split(".", 1)
