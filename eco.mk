@@ -125,7 +125,7 @@ eco-equivalence: eco-sources $(ECO_SLICE)/revision.done
 	@mkdir -p $(ECO_EQUIVALENCE)
 	printf '%s\n' $(call design_files,$(ECO_SLICE_DESIGN)) > $(ECO_EQUIVALENCE)/rtl.f
 	LAYOUT_ODB=$(ECO_SLICE)/results/5_route.odb LAYOUT_NETLIST=$(ECO_EQUIVALENCE)/last.v $(call layout_script,flow/common/write_netlist.tcl)
-	EQUIVALENCE_REWIRE='$(CI_REWIRE_slice)' $(call prove_equal,$(SLICE_NAME),$(ECO_EQUIVALENCE)/rtl.f,$(ECO_EQUIVALENCE)/last.v,$(ECO_EQUIVALENCE)/work,$(CI_MEMORIES_slice),$(CI_CLOCKS_slice),$(CI_BOXES_slice))
+	EQUIVALENCE_REWIRE='$(CI_REWIRE_slice)' EQUIVALENCE_DROP='$(CI_DROP_slice)' $(call prove_equal,$(SLICE_NAME),$(ECO_EQUIVALENCE)/rtl.f,$(ECO_EQUIVALENCE)/last.v,$(ECO_EQUIVALENCE)/work,$(CI_MEMORIES_slice),$(CI_CLOCKS_slice),$(CI_BOXES_slice))
 
 # scan shift through every chain of the revised slice, whose chains took the new flip-flops
 ECO_SCAN := $(ECO_BUILD)/scan
