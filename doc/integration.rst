@@ -68,16 +68,16 @@ Clocks
      - north, M7
      - 1.05 GHz (952 ps)
      - 100 MHz
-     - 479 to 692 / 348 to 504 / 273 to 399 (release 1.0: 386 to 688 / 293 to 498 / 237 to 390)
+     - 528 to 752 / 388 to 551 / 306 to 444 (release 1.1: 479 to 692 / 348 to 504 / 273 to 399)
    * - ``reg_clk``
      - west, M4
      - 250 MHz (4.0 ns)
      - 100 MHz
-     - 183 to 220 / 131 to 154 / 101 to 118 (release 1.0: 185 to 213 / 131 to 152 / 99 to 117)
+     - 189 to 225 / 135 to 159 / 103 to 122 (release 1.1: 183 to 220 / 131 to 154 / 101 to 118)
 
 The two clocks are asynchronous to each other. The register port's handshake crosses between them through two-flop synchronizers inside the block. The ``clk`` tree runs from the pin down the channel between slices 1 and 2 on M7 and branches in the strip below the slices. The ``reg_clk`` tree is local to the register port at the west end.
 
-The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, for a rising edge, with a sharp edge at the pin and the block's own 5% derates (release 1.1's from the views that ``make handoff`` built after run r28). The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
+The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, for a rising edge, with a sharp edge at the pin and the block's own 5% derates (release 1.2's from the views that ``make handoff`` built after run r33). The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
 
 Resets
 ------
@@ -156,11 +156,11 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.73% on ``VDD`` and 0.75% on ``VSS`` in both revisions (run r32; release 1.1: 0.60% and 0.58%, run r28)
+     - 0.73% on ``VDD`` and 0.75% on ``VSS`` in both revisions (run r33; release 1.1: 0.60% and 0.58%, run r28)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r32, as in run r28; release 1.0: 1.73% and 1.76%, run r24)
+     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r33, as in run r28; release 1.0: 1.73% and 1.76%, run r24)
 
 The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
@@ -249,7 +249,7 @@ and land in ``build/handoff/<revision>/<level>/`` for both levels, ``daroca_eps`
 
 The platform's extraction rules hold one model with no temperature or process variants, so the three SPEF files of a level are the same wire extraction under three names, identical byte for byte. The corners differ only in the cells' and the slices' timing models.
 
-The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,001 um2 for the top of release 1.1, 82,382 um2 for release 1.0), not of the outline, which the abstract gives.
+The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,454 um2 for the top of release 1.2, 82,001 um2 for release 1.1), not of the outline, which the abstract gives.
 
 The constraints source the sign-off command's SDC helper for ``at_mean_arrival``, which names each budget's clock and reference pin. A tool without that helper needs the two lines replaced by plain ``-clock`` options.
 
@@ -258,7 +258,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Both revisions are signed off at both levels. Release 1.2 is commit ``a7ccfd4``; one ``make signoff`` on a clean checkout of it (run r32) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with the floorplan check and the project's own checks passing. Flat timing across the hierarchy failed hold at SS in both revisions (see "Known weaknesses"), so release 1.2 is not complete. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.2 differs from release 1.1 (commit ``1877364``, run r28) by the spare cells, which change every layout of both levels, so its views replace release 1.1's; the outlines, pins and pin order are the same. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
+Both revisions are signed off at both levels. Release 1.2 is commit ``86c4a5b``; one ``make signoff`` on a clean checkout of it (run r33) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.2 differs from release 1.1 (commit ``1877364``, run r28) by the spare cells, which change every layout of both levels, so its views replace release 1.1's; the outlines, pins and pin order are the same. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -266,17 +266,17 @@ Known weaknesses
 ----------------
 
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
-- The slices' registers stand 22.7 to 24.4 ps after the top's on average at SS on extracted wires (top 680.9 ps; run r32; release 1.1: 19.5 to 27.5 ps after 637.5 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
+- The slices' registers stand 22.7 to 24.4 ps after the top's on average at SS on extracted wires (top 680.9 ps; run r33; release 1.1: 19.5 to 27.5 ps after 637.5 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
 - An outline is judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. From release 1.2 it reads 4 to 18% above sign-off on the routed tops of releases 1.0 and 1.1, where the slices set the worst drop, and up to 15% below beside the memories (specification, section "Clock, power and scan"). Its solver divides the grid differently from sign-off's, and the flow's extraction gives M8 and M9 0.336 and 0.356 ohm a square where sign-off takes M7's 0.401. The estimate of release 1.1, run again on run r28's global-routed top, read 1.23% and 0.71% where run r26 had recorded 0.64% and 0.42% on its own build; r26's database is gone, so that difference was not traced.
-- Flat timing fails hold at SS by 14.7 ps (ECO revision 14.3 ps) on the descriptor inputs into the descriptor buffer (``desc_entropy[12]`` into ``u_desc_buffer.entry[55]``, run r32). Sign-off reads the same paths at +4.3 ps. The two differ in the inputs' reference, the mean clock arrival, which flat timing takes over the slices' registers as well. The margin was lost when the top began to hold its port nets after the tree's repair.
 - The slice's setup margin is +12.3 ps at SS, on the table and packet inputs (``tbl_wdata[9]`` into ``in_wdata[9]``), where release 1.1 had +33.7 ps. The hold buffers on those inputs came out slower when the slice's tree was rebuilt with the spares, and they leave +28.2 ps of hold at FF (release 1.1: +18.0 ps). The top reaches these inputs with far more than the slice's budget (flat timing, paths into the slices).
-- The top's hold margin is +4.3 ps at SS, on the descriptor inputs (``desc_entropy[12]`` into the descriptor buffer), and +9.3 ps at FF, where release 1.1 had +41 ps at SS on the same inputs. The top holds its port nets after the tree's repair, so the later hold repairs put no buffer on them, and the flow repairs hold at FF alone.
-- The top's ``clk`` insertion delay grew from 465.3 to 738.3 ps (run r28) to 509.4 to 798.7 ps (run r32), with the top's registers 47 ps later on average. The specification, section "Clock, power and scan", names what sets it; the cause of the extra depth was not traced.
+- The descriptor buffer's registers hang about 70 ps after the mean clock arrival on release 1.2's tree, so the descriptor inputs came out with +4.3 ps of hold at SS in sign-off and -14.7 ps in flat timing (run r32; release 1.1: +41 ps in sign-off). The closure stage's round at the slow corner puts 26 BUFx2 before their registers' inputs (run r33). It times the slow corner on sign-off's extraction from before the round, so the new buffers' own wires are not in its figures, and sign-off's run decides.
+- The top's ``clk`` insertion delay grew from 465.3 to 738.3 ps (run r28) to 509.4 to 798.7 ps (run r33), with the top's registers 47 ps later on average. The specification, section "Clock, power and scan", names what sets it; the cause of the extra depth was not traced.
 - The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.
 - The ECO revision leaves the top's own layout as the base's. Its DEF is the base's behind a comment line that names the revision, because sign-off refuses a frozen start that is the final layout byte for byte. With that line the frozen check compares every kept aspect of the two DEFs and finds them equal.
 - The revision takes 11 of the stage 2 group's 12 AO21x2 and 11 of its 16 INVx2, so a later change of the length force would have to be built from the group's OR2x2 and AND3x2 or from the grid's cells.
 - The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off, since the base's repair after detailed routing had not yet run. It judges the spares' places only roughly.
+- CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
 - The bench's check that commits meet packet starts in their acceptance cycle rests on a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently.

@@ -233,9 +233,9 @@ Clock, power and scan
 
 The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. Before that, any buffer of the tree (other than the memories' own clock buffers) whose output slew exceeds 80 ps at SS on the tree stage's estimate is sized to a BUFx12f, so that no branch of port registers stands far after the mean. The ``reg_clk`` tree is local to the register port at the west end.
 
-The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. In release 1.2 (run r32) the top's registers stand at 680.9 ps on average and each slice's 22.7 to 24.4 ps after them. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
+The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. In release 1.2 (run r33) the top's registers stand at 680.9 ps on average and each slice's 22.7 to 24.4 ps after them. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
 
-The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). In release 1.1 it was 465.3 to 738.3 ps (run r28), and in release 1.2 it is 509.4 to 798.7 ps (run r32). Both ends are reorder memories' ``rclk`` pins. The depth of the tree is set by the slices. A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. The top's registers therefore stand at 615 to 667 ps at SS in release 1.1 (run r28). In release 1.2 they stand at 641 to 713 ps (685 ps on average, 47 ps later) and the slices' clock pins about 55 ps later than in release 1.1. The rebuilt tree is deeper, with the spares' flip-flops among its sinks, and the cause of the extra depth was not traced further. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers. They set both ends of the range.
+The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). In release 1.1 it was 465.3 to 738.3 ps (run r28), and in release 1.2 it is 509.4 to 798.7 ps (run r33). Both ends are reorder memories' ``rclk`` pins. The depth of the tree is set by the slices. A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. The top's registers therefore stand at 615 to 667 ps at SS in release 1.1 (run r28). In release 1.2 they stand at 641 to 713 ps (685 ps on average, 47 ps later) and the slices' clock pins about 55 ps later than in release 1.1. The rebuilt tree is deeper, with the spares' flip-flops among its sinks, and the cause of the extra depth was not traced further. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers. They set both ends of the range.
 
 The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
@@ -360,7 +360,7 @@ Until a revision takes them, each bank's spare flip-flops load copies of control
 
 The top holds 36 clusters of the grid's kind (324 cells), about 1% of its placed cell area (3,810 um2 over 1.08 um2 a cluster). They stand in the squares of a 25 um grid that hold the most cells, where the registers of the dispatcher, the reorder logic, the register port and the header output registers count four times, each at the centre of its square's cells. A cluster among ``reg_clk`` registers has its flip-flop on ``reg_clk``. The revision uses none of the top's spares.
 
-.. list-table:: Share of the spare cells (run r32)
+.. list-table:: Share of the spare cells (run r33)
    :header-rows: 1
 
    * - Level
@@ -379,9 +379,9 @@ The top holds 36 clusters of the grid's kind (324 cells), about 1% of its placed
      - 0.48% of 10.2 mW (clock buffers 3.30 mW, registers' internal power 6.90 mW)
    * - ``daroca_eps``
      - 324, 36 of them flip-flops
-     - 0.86% of 37,688
+     - 0.86% of 37,714
      - 38.8
-     - 0.82% of 4,709 um2
+     - 0.82% of 4,711 um2
      - 43.9 uW, all in the flip-flops
      - 1.03% of 4.26 mW (clock buffers 2.32 mW, registers' internal power 1.94 mW)
 

@@ -6,7 +6,7 @@ working tree between commits ``d1e27fd`` and the release commit, at ``THREADS=8`
 layouts repeat at any count here: the slice's DEF came out identical byte for byte in three rebuilds
 from the tree stage), with sign-off runs of every check on both slices and of every check but DRC,
 mutants, coverage and the bench on both tops. Each finding below changed the flow before the release
-run (``r32``).
+runs (``r32`` and ``r33``).
 
 Spares and the scan chains
 --------------------------

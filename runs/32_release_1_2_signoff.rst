@@ -1,5 +1,5 @@
-Release 1.2: whole sign-off from a clean checkout
-=================================================
+Release 1.2, first attempt: whole sign-off from a clean checkout
+================================================================
 
 Run ``r32``: ``make signoff THREADS=8 SIGNOFF_JOBS=14`` on a fresh clone of commit ``a7ccfd4`` with
 an empty build folder and an empty home folder, started at 18:26 UTC, beside a copy of the locked
@@ -145,9 +145,10 @@ into ``u_desc_buffer.entry[55]`` and ``entry[12]``, whose clock arrives at 755 p
 mean of the top's registers. Sign-off reads them at +4.3 ps at SS. Flat timing reads them 19 ps worse,
 because the constraints' reference for the inputs, the mean clock arrival, is taken there over the
 slices' registers too (620.7 ps against sign-off's 685.2 ps), as it was in release 1.1, where these
-paths had +41 ps at SS in sign-off and +24.5 ps in flat timing. They lost their margin when the top
-began to hold its port nets after the tree's repair (run ``r31``): the later hold repairs could no
-longer put buffers on the descriptor inputs' own nets. The paths across the slices' edge pass: out
+paths had +41 ps at SS in sign-off and +24.5 ps in flat timing. The held port nets (run ``r31``)
+were suspected first, but a build that left every input free whose setup slack exceeded 150 ps, the
+descriptor inputs among them, came out identical byte for byte: the later repairs had put no hold
+buffer on them either way. The margin went with the registers' late clock. The paths across the slices' edge pass: out
 of the slices +73.7 ps of setup at SS and +44.7 ps of hold at FF, into them +156.7 ps and +61.5 ps.
 
 The floorplan check and the own checks passed: scan shift through the slice's 8 chains of 1,159 to
@@ -158,7 +159,7 @@ channels, the clock trees and the bump map.
 Hand-off
 --------
 
-The hand-off views were not built from this run.
+The hand-off views were not built from this run. The fix of the descriptor inputs' hold and the release's own run are in run ``r33``'s record.
 
 Not run or not checked
 ----------------------

@@ -316,7 +316,7 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
 
    * - ``r32``
      - both revisions, both levels, release 1.2
-     - ``make signoff`` on a clean checkout of commit ``a7ccfd4``: SIGNOFF PASS at all four configurations, floorplan check and own checks passed, flat timing failed hold at SS in both revisions (-14.7 and -14.3 ps), in 1 h 24 min
+     - first attempt at release 1.2: ``make signoff`` on a clean checkout of commit ``a7ccfd4``: SIGNOFF PASS at all four configurations, floorplan check and own checks passed, flat timing failed hold at SS in both revisions (-14.7 and -14.3 ps), in 1 h 24 min
      - slice +12.3, top +64.8, ECO slice +11.5, ECO top +64.8 (func SS); flat +42.4 and +23.5
      - 0
      - slice +15.7, top +4.3, ECO slice +15.3, ECO top +4.3 (every corner); flat -14.7 and -14.3 (SS), failed
@@ -324,4 +324,34 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - 0 beyond the stock rules at every level; top 436 of 2,178 windows
      - 5,447 and 4,709
 
-``r32`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r32``'s figures for all four configurations, written by ``--record`` (it replaced ``r28``'s, which ``excerpts/*_r28.txt`` and ``r28``'s record keep, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r32.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
+   * - ``r33``
+     - both revisions, both levels, release 1.2
+     - ``make signoff`` on a clean checkout of commit ``86c4a5b`` (the closure stage's hold round at the slow corner added): SIGNOFF PASS at all four configurations, flat timing, floorplan check and own checks passed, in 1 h 02 min; hand-off views rebuilt and read back
+     - slice +12.3, top +64.8, ECO slice +11.5, ECO top +64.8 (func SS); flat +42.4 and +23.5
+     - 0
+     - slice +15.7, top +12.9, ECO slice +15.3, ECO top +12.9 (every corner); flat +11.3 and +10.7
+     - no edge short of tracks
+     - 0 beyond the stock rules at every level; top 436 of 2,178 windows
+     - 5,447 and 4,711
+
+   * - ``r34``
+     - both revisions, release 1.2
+     - CI on a clean checkout of commit ``86c4a5b``: 10 passed, 1 failed (the ECO revision's equivalence proof stopped undecided on the unused spares), in 30 minutes
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
+   * - ``r35``
+     - both revisions, release 1.2
+     - CI on a clean checkout of commit ``f62fdd8`` (the proofs leave the unwired spares out): 11 passed, 0 failed, in 13 minutes
+     - not timed by CI
+     - not timed
+     - not timed
+     - 0
+     - none
+     - not recorded
+
+``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
