@@ -35,7 +35,7 @@ route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_rout
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
 .PHONY: all flow synth floorplan place cts grt route finish abstract check-floorplan images clean FORCE
-.PHONY: signoff signoff-$(SLICE_NAME) signoff-$(TOP_NAME) signoff-$(SLICE_NAME)-eco signoff-$(TOP_NAME)-eco flat-timing flat-timing-eco
+.PHONY: signoff path-groups
 .PHONY: $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage)))
 .PHONY: $(SLICE_NAME)-abstract
 
@@ -231,21 +231,46 @@ images: place
 	  IMAGE_DEF=$(BUILD)/$(TOP_NAME)/results/3_place.def IMAGE_PNG=$(BUILD)/$(TOP_NAME)/reports/3_place.png \
 	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/$(TOP_NAME)/logs/image.log 2>&1
 
-# sign-off of every level from a clean build, then flat timing across the hierarchy and the
-# floorplan checks
-signoff-$(SLICE_NAME): $(SLICE_NAME)-finish
-	$(SIGNOFF) run signoff/$(SLICE_NAME).toml -j $(SIGNOFF_JOBS) --record
-signoff-$(TOP_NAME): $(TOP_NAME)-finish
-	$(SIGNOFF) run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --record
-signoff-$(SLICE_NAME)-eco: $(SLICE_NAME)-eco-finish
-	$(SIGNOFF) run signoff/$(SLICE_NAME)_eco.toml -j $(SIGNOFF_JOBS) --record
-signoff-$(TOP_NAME)-eco: $(TOP_NAME)-eco-finish
-	$(SIGNOFF) run signoff/$(TOP_NAME)_eco.toml -j $(SIGNOFF_JOBS) --record
-flat-timing:
-	$(call layout_script,scripts/flat_timing.tcl)
-flat-timing-eco:
-	FLAT_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)_eco FLAT_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)_eco \
+# sign-off of every level at both grades from a clean build, then flat timing across the hierarchy
+# and the floorplan checks; the grades judge the same layouts, and a top's run needs its slice's
+GRADES := 1050 1150
+CLK_PERIOD_PS_1050 := 952
+CLK_PERIOD_PS_1150 := 869
+grade_suffix = $(if $(filter 1050,$(1)),,_$(1))
+define signoff_grade
+.PHONY: signoff-$(1) flat-timing-$(1) flat-timing-$(1)-eco
+signoff-$(1): $(SLICE_NAME)-finish $(TOP_NAME)-finish
+	status=0; \
+	$(SIGNOFF) run signoff/$(SLICE_NAME)$(call grade_suffix,$(1)).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_NAME)$(call grade_suffix,$(1)).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$$$status
+signoff-$(1)-eco: $(SLICE_NAME)-eco-finish $(TOP_NAME)-eco-finish
+	status=0; \
+	$(SIGNOFF) run signoff/$(SLICE_NAME)$(call grade_suffix,$(1))_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_NAME)$(call grade_suffix,$(1))_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$$$status
+flat-timing-$(1):
+	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(1)) \
+	  FLAT_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(1)) \
+	  FLAT_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(1)) \
 	  $(call layout_script,scripts/flat_timing.tcl)
+flat-timing-$(1)-eco:
+	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(1)) \
+	  FLAT_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(1))_eco \
+	  FLAT_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(1))_eco \
+	  $(call layout_script,scripts/flat_timing.tcl)
+endef
+$(foreach grade,$(GRADES),$(eval $(call signoff_grade,$(grade))))
+
+# worst slack of each path group at a grade, on the sign-off runs of that grade (GRADE=1050 or 1150,
+# read at PERIOD_PS when given, so that one grade's layout can be read at the other's period)
+GRADE ?= 1150
+path-groups:
+	@mkdir -p $(BUILD)/reports
+	CLK_PERIOD_PS=$(or $(PERIOD_PS),$(CLK_PERIOD_PS_$(GRADE))) GROUPS_SLICE_VIEWS=$(CURDIR)/$(BUILD)/$(SLICE_NAME) \
+	  GROUPS_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(GRADE)) \
+	  GROUPS_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(GRADE)) \
+	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE).txt
 
 # both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean
@@ -253,15 +278,16 @@ signoff: clean
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory eco-synth eco-finish
 	status=0; \
-	$(MAKE) --no-print-directory signoff-$(SLICE_NAME) || status=1; \
-	$(MAKE) --no-print-directory signoff-$(TOP_NAME) || status=1; \
-	$(MAKE) --no-print-directory signoff-$(SLICE_NAME)-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-$(TOP_NAME)-eco || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-$$grade || status=1; \
+	  $(MAKE) --no-print-directory signoff-$$grade-eco || status=1; \
+	  $(MAKE) --no-print-directory flat-timing-$$grade || status=1; \
+	  $(MAKE) --no-print-directory flat-timing-$$grade-eco || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-scan || status=1; \
+	$(MAKE) --no-print-directory eco-check-top-layout || status=1; \
 	exit $$status
 
 clean:
@@ -287,7 +313,7 @@ outline-judges: $(BUILD)/$(TOP_NAME)/grt.done
 	  $$($(PYTHON) -c 'print($(TOP_DIE_WIDTH) / 2 - 120)') 0 $$($(PYTHON) -c 'print($(TOP_DIE_WIDTH) / 2 + 120)') 90 \
 	  $(TOP_IMAGE_LEFS) | tee $(BUILD)/$(TOP_NAME)/reports/congestion_middle.txt
 	$(call layout_flow,$(TOP_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(TOP_NAME)/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_CONFIG=$(CURDIR)/signoff/$(TOP_NAME).toml IR_SLICE_MW=$(SLICE_POWER_MW)) > $(BUILD)/$(TOP_NAME)/logs/ir_estimate.make.log 2>&1
+	  IR_CONFIG=$(CURDIR)/signoff/$(TOP_NAME).common.toml IR_SLICE_MW=$(SLICE_POWER_MW)) > $(BUILD)/$(TOP_NAME)/logs/ir_estimate.make.log 2>&1
 	cat $(BUILD)/$(TOP_NAME)/reports/ir_estimate.txt
 
 # the pictures in the README and the documents, generated by scripts/layout_picture.sh from the

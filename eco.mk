@@ -111,7 +111,7 @@ $(ECO_TOP)/finish.done: $(ECO_TOP)/finish.key
 	@mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs
 	cp $(addprefix $(BUILD)/$(TOP_NAME)/results/6_final.,odb def v sdc) $(ECO_TOP)/results/
 	$(call eco_layout_flow,$(TOP_NAME),do-gds SLICE_VIEWS_DIR=$(CURDIR)/$(ECO_SLICE) $(TOP_GDS_SETTINGS)) > $(ECO_TOP)/logs/gds.make.log 2>&1 || { tail -20 $(ECO_TOP)/logs/gds.make.log; exit 1; }
-	{ echo '# daroca_eps, ECO revision: the base top with the revised slices'; cat $(ECO_TOP)/results/6_final.def; } > $(ECO_TOP)/final.def
+	cp $(ECO_TOP)/results/6_final.def $(ECO_TOP)/final.def
 	$(call merge_block_gds,$(ECO_TOP),$(ECO_SLICE)/final.gds)
 	cp $(ECO_TOP)/results/6_final.v $(ECO_TOP)/final.v
 	touch $@
@@ -126,6 +126,12 @@ eco-equivalence: eco-sources $(ECO_SLICE)/revision.done
 	printf '%s\n' $(call design_files,$(ECO_SLICE_DESIGN)) > $(ECO_EQUIVALENCE)/rtl.f
 	LAYOUT_ODB=$(ECO_SLICE)/results/5_route.odb LAYOUT_NETLIST=$(ECO_EQUIVALENCE)/last.v $(call layout_script,flow/common/write_netlist.tcl)
 	EQUIVALENCE_REWIRE='$(CI_REWIRE_slice)' EQUIVALENCE_DROP='$(CI_DROP_slice)' $(call prove_equal,$(SLICE_NAME),$(ECO_EQUIVALENCE)/rtl.f,$(ECO_EQUIVALENCE)/last.v,$(ECO_EQUIVALENCE)/work,$(CI_MEMORIES_slice),$(CI_CLOCKS_slice),$(CI_BOXES_slice))
+
+# the revised top's own layout must be the base's, byte for byte, since its sign-off holds no frozen
+# check against the base
+.PHONY: eco-check-top-layout
+eco-check-top-layout: $(ECO_TOP)/finish.done
+	$(PYTHON) scripts/same_layout.py --label "$(TOP_NAME) ECO layout" $(BUILD)/$(TOP_NAME)/final.def $(ECO_TOP)/final.def
 
 # scan shift through every chain of the revised slice, whose chains took the new flip-flops
 ECO_SCAN := $(ECO_BUILD)/scan

@@ -1,4 +1,9 @@
-create_clock -name clk -period 952 [get_ports clk]
+# the layout is closed at the 1.15 GHz grade; each grade's sign-off configuration names its own period
+set clk_period 869
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -50,7 +55,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # core reset
 set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously at its synchronizer: bound the wire to one core cycle
-set_max_delay 952 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # its assertion has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
 
@@ -73,8 +78,8 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # requests, acknowledge and busy cross through two-flop synchronizers; the fields stay unchanged while
 # they cross and are read no earlier than two cycles after the request reaches its first stage, so
 # every path between the clocks is bounded to two core cycles instead of timed between unrelated edges
-set_max_delay 1904 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # the two clocks have no phase relation, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

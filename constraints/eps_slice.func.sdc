@@ -1,4 +1,9 @@
-create_clock -name clk -period 952 [get_ports clk]
+# the layout is closed at the 1.15 GHz grade; each grade's sign-off configuration names its own period
+set clk_period 869
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -104,9 +104,9 @@ check-metrics:
 	$(call clock_tree,$(TOP_NAME),$(TOP_TIMING_LIBS)); \
 	exit $$status
 
-# the top's drop sources in both sign-off configurations are the bump map of its outline
+# the top's drop sources in every sign-off configuration are the bump map of its outline
 check-bump-map:
-	$(PYTHON) scripts/bump_map.py --check signoff/$(TOP_NAME).toml signoff/$(TOP_NAME)_eco.toml
+	$(PYTHON) scripts/bump_map.py --check signoff/$(TOP_NAME).common.toml
 
 # each check on its bad input, which it must refuse
 SELFTEST := $(CHECKS)/selftest
@@ -132,6 +132,8 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	$(call expect_failure,$(PYTHON) scripts/design_metrics.py --level design_metrics_bad --def tests/cases/design_metrics_bad.def \
 	  --limits signoff/$(TOP_NAME).limits.toml --slice-lef tests/cases/design_metrics_slice.lef,design_metrics,3 misses); \
 	$(call expect_failure,$(PYTHON) scripts/bump_map.py --check tests/cases/bump_map_bad.toml,bump_map,differ from the map); \
+	$(call expect_failure,$(PYTHON) scripts/same_layout.py --label same_layout_bad tests/cases/same_layout_base.def \
+	  tests/cases/same_layout_moved.def,same_layout,digests differ); \
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
 	exit $$status

@@ -26,11 +26,12 @@ if {![info exists ::env(FLAT_MODE)]} {
             }
         }
     }
+    set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : "869"}]
     if {$failed} {
-        puts "flat timing: FAIL"
+        puts "flat timing at a clk period of $period ps: FAIL"
         exit 1
     }
-    puts "flat timing: PASS"
+    puts "flat timing at a clk period of $period ps: PASS"
     exit 0
 }
 

@@ -71,7 +71,8 @@ proc write_centred_view {master name path} {
 
 set block [ord::get_db_block]
 set config $::env(IR_CONFIG)
-set memory_mw [macro_powers [file join [file dirname $config] daroca_eps.limits.toml]]
+# the faster grade's memory powers, the higher of the two
+set memory_mw [macro_powers [file join [file dirname $config] daroca_eps_1150.limits.toml]]
 
 # macro powers
 # sign-off gives each memory the timer's power plus its configured power, and each slice the power of
