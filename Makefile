@@ -263,14 +263,14 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call signoff_grade,$(grade))))
 
 # worst slack of each path group at a grade, on the sign-off runs of that grade (GRADE=1050 or 1150,
-# read at PERIOD_PS when given, so that one grade's layout can be read at the other's period)
+# read at PERIOD_PS when given; GROUPS_REVISION=_eco for the ECO revision)
 GRADE ?= 1150
 path-groups:
 	@mkdir -p $(BUILD)/reports
-	CLK_PERIOD_PS=$(or $(PERIOD_PS),$(CLK_PERIOD_PS_$(GRADE))) GROUPS_SLICE_VIEWS=$(CURDIR)/$(BUILD)/$(SLICE_NAME) \
-	  GROUPS_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(GRADE)) \
-	  GROUPS_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(GRADE)) \
-	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE).txt
+	CLK_PERIOD_PS=$(or $(PERIOD_PS),$(CLK_PERIOD_PS_$(GRADE))) GROUPS_SLICE_VIEWS=$(CURDIR)/$(BUILD)$(if $(GROUPS_REVISION),/eco)/$(SLICE_NAME) \
+	  GROUPS_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(GRADE))$(GROUPS_REVISION) \
+	  GROUPS_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(GRADE))$(GROUPS_REVISION) \
+	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE)$(GROUPS_REVISION).txt
 
 # both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean

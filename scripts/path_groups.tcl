@@ -101,7 +101,8 @@ proc group {name args} {
 proc slice_groups {prefix label} {
     set control [get_cells -quiet "${prefix}u_bank*.u_ctrl.u_macro"]
     group "${label}decode" -from [cells_of [list "${prefix}u_context.r3_*"]] -to $control
-    group "${label}stage2" -from [cells_of [list "${prefix}u_context.r1_*" "${prefix}u_bank*" "${prefix}u_pending*"]] \
+    group "${label}stage2" -from [cells_of [list "${prefix}u_context.r1_*" "${prefix}u_bank*" "${prefix}u_pending*" \
+        "${prefix}u_table.write_control*" "${prefix}spare_bank*"]] \
         -to [cells_of [list "${prefix}u_context.r2_*"]]
 }
 
@@ -114,15 +115,15 @@ if {$level eq $slice} {
     group "res outputs" -to [get_ports res_*]
     group "pkt_ready tbl_done outputs" -to [get_ports {pkt_ready tbl_done}]
 } else {
-    set reorder [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
-    set regfiles [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+    set reorder [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+    set nexthop [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
     group "descriptor inputs" -from [get_ports desc_*]
     group "desc_ready output" -to [get_ports desc_ready]
     group "hdr_ready" -from [get_ports hdr_ready]
     group "header outputs" -to [get_ports hdr_*]
     group "result beats to reorder" -to $reorder
     group "reorder reads" -from $reorder
-    group "next-hop memories" -to $regfiles
+    group "next-hop memories" -to $nexthop
     foreach instance $instances {
         if {$level eq "flat"} {
             slice_groups "$instance/" "$instance "
