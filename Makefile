@@ -24,18 +24,21 @@ SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMP
 SLICE_MEMORY_LIBS := $(foreach m,fakeram_256x128 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 TOP_MEMORY_LIBS := $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
+# a level's constraints, with the slice's port budgets that they read
+sdc_files = constraints/$(1).func.sdc $(wildcard constraints/$(1).budgets.tcl)
+
 # scripts behind each stage, per level
 FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
 PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl spares.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
 CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl) $(TOOLS_DIR)/clock_trunk.tcl
 floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
 place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl flow/$(1)/spares.tcl $(PLACE_COMMON)
-cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) constraints/$(1).func.sdc
+cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) $(call sdc_files,$(1))
 route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_route.tcl
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
 .PHONY: all flow synth floorplan place cts grt route finish abstract check-floorplan images clean FORCE
-.PHONY: signoff path-groups
+.PHONY: signoff path-groups slice-budgets
 .PHONY: $(foreach level,$(SLICE_NAME) $(TOP_NAME),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage)))
 .PHONY: $(SLICE_NAME)-abstract
 
@@ -79,7 +82,7 @@ PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resize
 
 # synthesis
 define synth_stage
-$(eval $(call content_key,$(BUILD)/$(1)/synth.key,$(2) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk constraints/$(1).func.sdc $(3),$(4)))
+$(eval $(call content_key,$(BUILD)/$(1)/synth.key,$(2) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(call sdc_files,$(1)) $(3),$(4)))
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
 	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/results
 	printf '%s\n' $(abspath $(2)) > $(BUILD)/$(1)/synth/rtl.f
@@ -87,6 +90,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.key
 	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
 	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/results/1_2_yosys.v
 	cp constraints/$(1).func.sdc $(BUILD)/$(1)/results/1_2_yosys.sdc
+	$(if $(wildcard constraints/$(1).budgets.tcl),cp constraints/$(1).budgets.tcl $(BUILD)/$(1)/results/)
 	touch $$@
 $(1)-synth: $(BUILD)/$(1)/synth.done
 endef
@@ -96,7 +100,7 @@ $(eval $(call synth_stage,$(TOP_NAME),$(TOP_RTL),$(SLOW_CELL_LIBS) $(TOP_MEMORY_
 
 # floorplan: outline, pins, scan flops, macros, taps and power grid
 define floorplan_stage
-$(eval $(call content_key,$(BUILD)/$(1)/floorplan.key,$(BUILD)/$(1)/synth/$(1).v constraints/$(1).func.sdc $(2) $(3),,$(BUILD)/$(1)/synth.done $(4)))
+$(eval $(call content_key,$(BUILD)/$(1)/floorplan.key,$(BUILD)/$(1)/synth/$(1).v $(call sdc_files,$(1)) $(2) $(3),,$(BUILD)/$(1)/synth.done $(4)))
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.key
 	$(call layout_flow,$(1),do-1_synth do-floorplan)
 	$(call write_defs,$(1),$(FLOORPLAN_STAGES))
@@ -206,7 +210,7 @@ $(eval $(call finish_stage,$(TOP_NAME),$(call finish_scripts,$(TOP_NAME)),$(BUIL
 SLICE_VIEW_STAGE ?= routed
 slice_view_source = $(if $(filter placed,$(SLICE_VIEW_STAGE)),3_place,6_final)
 slice_view_done = $(if $(filter placed,$(SLICE_VIEW_STAGE)),place,finish)
-$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/$(slice_view_source).odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl constraints/$(SLICE_NAME).func.sdc,$(SLICE_VIEW_STAGE),$(BUILD)/$(SLICE_NAME)/$(slice_view_done).done))
+$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/$(slice_view_source).odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl $(call sdc_files,$(SLICE_NAME)),$(SLICE_VIEW_STAGE),$(BUILD)/$(SLICE_NAME)/$(slice_view_done).done))
 $(BUILD)/$(SLICE_NAME)/abstract.done: $(BUILD)/$(SLICE_NAME)/abstract.key
 	for corner in slow typical fast; do \
 	  $(call layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner VIEW_SOURCE=$(slice_view_source)) || exit 1; done
@@ -271,6 +275,18 @@ path-groups:
 	  GROUPS_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(GRADE))$(GROUPS_REVISION) \
 	  GROUPS_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(GRADE))$(GROUPS_REVISION) \
 	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE)$(GROUPS_REVISION).txt
+
+# the slice's port delays from flat timing of a sign-off run of both levels (BUDGET_GRADE, default
+# the 1.15 GHz grade's), written for the slice's constraints
+BUDGET_GRADE ?= 1150
+BUDGET_SOURCE ?= the sign-off runs in $(BUILD)/signoff
+slice-budgets:
+	@mkdir -p $(BUILD)/reports
+	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(BUDGET_GRADE)) BUDGET_OUTPUT=$(CURDIR)/$(BUILD)/reports/slice_budgets.txt \
+	  BUDGET_SOURCE="$(BUDGET_SOURCE)" \
+	  BUDGET_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
+	  BUDGET_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
+	  $(call layout_script,scripts/slice_budgets.tcl)
 
 # both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean

@@ -28,7 +28,7 @@ eco-sources:
 # synthesis, by the recipe of the base
 # the file lists are read from the generated descriptions when the recipes run, after eco-sources
 define eco_synth
-$(eval $(call content_key,$(ECO_BUILD)/$(1)/synth.key,$$(call design_files,$(2)) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk constraints/$(1).func.sdc $(3),$(4),eco-sources))
+$(eval $(call content_key,$(ECO_BUILD)/$(1)/synth.key,$$(call design_files,$(2)) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(call sdc_files,$(1)) $(3),$(4),eco-sources))
 $(ECO_BUILD)/$(1)/synth.done: $(ECO_BUILD)/$(1)/synth.key
 	@mkdir -p $(ECO_BUILD)/$(1)/synth
 	printf '%s\n' $$(abspath $$(call design_files,$(2))) > $(ECO_BUILD)/$(1)/synth/rtl.f
@@ -96,7 +96,7 @@ $(ECO_SLICE)/finish.done: $(ECO_SLICE)/finish.key
 
 # the slice's views for the top, one corner to a session
 ECO_SLICE_VIEWS := $(ECO_SLICE)/$(SLICE_NAME).lef $(foreach corner,slow typical fast,$(ECO_SLICE)/$(SLICE_NAME)_$(corner).lib)
-$(eval $(call content_key,$(ECO_SLICE)/abstract.key,$(ECO_SLICE)/results/6_final.odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl constraints/$(SLICE_NAME).func.sdc,,$(ECO_SLICE)/finish.done))
+$(eval $(call content_key,$(ECO_SLICE)/abstract.key,$(ECO_SLICE)/results/6_final.odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl $(call sdc_files,$(SLICE_NAME)),,$(ECO_SLICE)/finish.done))
 $(ECO_SLICE)/abstract.done: $(ECO_SLICE)/abstract.key
 	for corner in slow typical fast; do \
 	  $(call eco_layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner VIEW_SOURCE=6_final) \

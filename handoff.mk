@@ -9,7 +9,7 @@ HANDOFF_CORNERS := slow typical fast
 
 handoff_dir = $(HANDOFF)/$(1)/$(2)
 handoff_layout = $(if $(filter base,$(1)),$(BUILD)/$(2),$(BUILD)/$(1)/$(2))
-handoff_files = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .def .lef .v _power.v .func.sdc .shift.sdc _pins.txt \
+handoff_files = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .def .lef .v _power.v .func_1050.sdc .func_1150.sdc .shift.sdc _pins.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 # the base's layouts come from the stages above; the slice's views are part of them
@@ -38,9 +38,14 @@ $(call handoff_dir,$(1),$(2))/$(2).def: $(call handoff_layout,$(1),$(2))/final.d
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach mode,func shift,$(call handoff_dir,$(1),$(2))/$(2).$(mode).sdc): $(call handoff_dir,$(1),$(2))/%: constraints/%
+# constraints of each grade in one file each, with the slice's port budgets written in
+$(foreach grade,$(GRADES),$(call handoff_dir,$(1),$(2))/$(2).func_$(grade).sdc): $(call handoff_dir,$(1),$(2))/$(2).func_%.sdc: \
+		$(call sdc_files,$(2)) scripts/grade_sdc.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(PYTHON) scripts/grade_sdc.py --period-ps $$(CLK_PERIOD_PS_$$*) constraints/$(2).func.sdc $$@
+$(call handoff_dir,$(1),$(2))/$(2).shift.sdc: constraints/$(2).shift.sdc $(wildcard constraints/$(2).budgets.tcl) scripts/grade_sdc.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/grade_sdc.py constraints/$(2).shift.sdc $$@
 
 $(call handoff_dir,$(1),$(2))/$(2)_pins.txt: $(call handoff_layout,$(1),$(2))/final.def scripts/pin_order.py
 	@mkdir -p $$(@D)

@@ -20,7 +20,8 @@ proc head {file size} {
 }
 
 # every view present and not empty
-set files [list $level.gds $level.lef $level.v ${level}_power.v $level.func.sdc $level.shift.sdc ${level}_pins.txt]
+set files [list $level.gds $level.lef $level.v ${level}_power.v $level.func_1050.sdc $level.func_1150.sdc $level.shift.sdc \
+    ${level}_pins.txt]
 foreach corner $corners {
     lappend files ${level}_$corner.lib ${level}_$corner.spef
 }

@@ -45,6 +45,10 @@ foreach pin [all_registers -clock_pins] {
 set top_mean [expr {$total / $count}]
 puts [format "clock balance: top registers %.1f ps, slice registers %.1f ps after the slice pin" $top_mean $slice_mean]
 
+# on sign-off's wires the slices' registers stand later against the top's than this estimate puts
+# them (19.5 to 27.5 ps in releases 1.1 and 1.2), so the estimate aims them that much ahead
+set lead $::env(SLICE_CLOCK_LEAD)
+
 set block [ord::get_db_block]
 # a strong cell keeps the edge at the slice pin as sharp as before, since the slice's own insertion
 # grows with a slower edge
@@ -59,7 +63,7 @@ foreach inst [$block getInsts] {
     set step 0
     while {$step < 8} {
         set late [expr {$top_mean - [get_property $pin arrival_max_rise] - $slice_mean}]
-        if {$late < 6.0} break
+        if {$late < 6.0 + $lead} break
         set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
             -buffer_name clkdelay_${name}_$step -net_name clkdelay_${name}_${step}_net]
         [[$inst findITerm clk] getNet] setSigType CLOCK

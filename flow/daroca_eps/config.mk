@@ -51,9 +51,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export SLICE_CLOCK_LEAD = 22
 export HOLD_PORT_NETS = 1
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# the global route's estimate read hold at the header outputs and the reorder memories' data up to
+# 60 ps shorter than the extracted wires, and its repair hung up to five buffers on paths that
+# sign-off found 127 ps clear; that stage repairs only misses beyond 30 ps, and the round on the
+# extracted wires after detailed routing repairs the rest
+ifneq ($(filter do-grt,$(MAKECMDGOALS)),)
+export HOLD_SLACK_MARGIN = -30
+endif
 export SKIP_REPORT_METRICS = 1
 export CLOCK_TRUNK_LAYERS = M6-M7
 

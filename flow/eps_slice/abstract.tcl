@@ -19,6 +19,8 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 close $copy
+# the port budgets that the constraints read stand beside them
+file copy -force [file join [file dirname $::env(SDC_FILE)] eps_slice.budgets.tcl] $::env(OBJECTS_DIR)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$source eq "3_place"} {
