@@ -132,8 +132,35 @@ proc gate {groups master name inputs {point ""}} {
 set flavor ASAP7_75t_SL
 set selection stage2
 
+# the clock gate above a clock net, through the tree's buffers: the tree builder may hang a gate's
+# flip-flops on several leaf buffers
+proc clock_gate {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return NULL
+}
+
 # bits 24:20 of each bank's control register, stage 1
-# each takes a spare flip-flop of its bank, already on the bank's gated clock and in a scan chain, so
+# each takes a spare flip-flop of its bank, already behind the bank's clock gate and in a scan chain, so
 # only D and the loads of QN change
 set bank_fields {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -143,8 +170,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set outputs {}
     foreach bit [bits 20 24] {
         set flop [take bank$bank SDFHx1_ASAP7_75t_R [centre $old_flops]]
-        if {[[$flop findITerm CLK] getNet] ne $clock} {
-            error "[$flop getName] is not on the clock net of bank $bank's control register"
+        if {[clock_gate [[$flop findITerm CLK] getNet]] ne [clock_gate $clock]} {
+            error "[$flop getName] is not behind the clock gate of bank $bank's control register"
         }
         set read [[$macro findITerm "rd_out\[$bit\]"] getNet]
         if {$read eq "NULL"} {
