@@ -73,4 +73,63 @@ foreach inst [$block getInsts] {
     puts [format "clock balance: %s gets %d delay buffers, its registers %.1f ps from the top's" $name $step \
         [expr {[get_property $pin arrival_max_rise] + $slice_mean - $top_mean}]]
 }
+
+# delay buffers on one clock pin until its arrival has moved by the goal, without a step that would
+# take it past the limit
+proc delay_clock_pin {inst_name pin goal limit cell prefix} {
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin]
+    set start [get_property $sta_pin arrival_max_rise]
+    set moved 0.0
+    set last_step 0.0
+    set step 0
+    while {$step < 6 && $moved < $goal && $moved + $last_step <= $limit} {
+        set tag [regsub -all {[^A-Za-z0-9]} $inst_name _]_${pin}_$step
+        insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${prefix}_$tag -net_name ${prefix}_${tag}_net
+        [$iterm getNet] setSigType CLOCK
+        estimate_parasitics -placement
+        set now [expr {[get_property $sta_pin arrival_max_rise] - $start}]
+        set last_step [expr {$now - $moved}]
+        set moved $now
+        incr step
+    }
+    return $moved
+}
+
+# the header registers' clock gates take hdr_ready at their enables across the south edge, and the
+# header outputs behind them had far more slack than that path: the gates are clocked later by
+# HEADER_GATE_DELAY ps; the header registers are port registers, which must stay within 5% of the
+# period of the mean arrival, so no gate moves by more than HEADER_GATE_LIMIT ps
+foreach gate [get_cells u_output.g_header*.u_data.u_gate.u_icg] {
+    set name [get_full_name $gate]
+    set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $::env(HEADER_GATE_LIMIT) BUFx12f_ASAP7_75t_R clkdelay]
+    puts [format "clock balance: %s clocked %.1f ps later" $name $moved]
+}
+
+# each reorder memory captures its writes at wclk and launches its reads at rclk: wclk is delayed
+# where the write path is short of REORDER_WRITE_GOAL ps and the write hold leaves room, since the
+# result beats from the far slices set the top's worst setup
+set reorder_goal $::env(REORDER_WRITE_GOAL)
+foreach memory [get_cells -filter "ref_name == fakeregfile_64x64" u_reorder.*] {
+    set name [get_full_name $memory]
+    set write_setup 1e9
+    set write_hold 1e9
+    set escaped [string map {[ \\[ ] \\]} $name]
+    foreach pin [get_pins -quiet [list $escaped/wdata_in* $escaped/waddr_in* $escaped/wen_in]] {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup ne "" && $setup < $write_setup} { set write_setup $setup }
+        if {$hold ne "" && $hold < $write_hold} { set write_hold $hold }
+    }
+    # the fast corner's buffer delay is about 0.6 of the slow one's
+    set shift [expr {min($reorder_goal - $write_setup, ($write_hold - 10.0) / 0.6, 40.0)}]
+    if {$shift < 10.0} {
+        puts [format "clock balance: %s write setup %.1f ps, hold %.1f ps, wclk kept" $name $write_setup $write_hold]
+        continue
+    }
+    set moved [delay_clock_pin $name wclk $shift [expr {$shift + 15.0}] BUFx12f_ASAP7_75t_R clkdelay]
+    puts [format "clock balance: %s write setup %.1f ps, hold %.1f ps, wclk %.1f ps later" $name $write_setup $write_hold $moved]
+}
 detailed_placement
