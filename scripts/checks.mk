@@ -137,3 +137,13 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
 	exit $$status
+
+# every bench run of both revisions at RTL over seeds 1 to BENCH_SEEDS, outside CI
+# the runs are the same at both levels, so each revision's top description stands for both
+BENCH_SEEDS ?= 30
+BENCH_SEEDS_JOBS ?= 2
+.PHONY: bench-seeds
+bench-seeds: $(CELL_MODELS) eco-sources
+	$(PYTHON) scripts/bench_seeds.py --revision base design.json --revision eco $(ECO_TOP_DESIGN) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --seeds $(BENCH_SEEDS) --jobs $(BENCH_SEEDS_JOBS) \
+	  --work $(BUILD)/bench_seeds --simulate '$(bench_command)'
