@@ -279,5 +279,5 @@ Known weaknesses
 - CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
-- The bench's check that commits meet packet starts in their acceptance cycle rests on a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently.
-- The ECO revision's ``commit_accept`` run fails on 8 of 30 bench seeds with "next-hop lookups did not meet the acceptance cycle", before and after release 1.2's change to it. The design descriptions run the default seed, which passes, so the seed dependence stays unfixed.
+- The base's bench times the commits that meet packet starts in their acceptance cycle by a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently. The ECO revision's bench measures both latencies in the run and derives the lead from them.
+- The base's ``commit_accept`` run fails on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, with "next-hop lookups did not meet the acceptance cycle" (run r36). Its next-hop commits land at random points of the traffic, and a lookup counts as after the acceptance cycle only while the write is still pending, so the lookup in that cycle must read the same bank and the next one the same next hop. The base's bench is locked and its design descriptions run the default seed, which passes, so this miss stands. The ECO revision's bench adds next-hop commits under lookups of their own entry in every cycle, and every run of that revision passes on all 30 seeds.
