@@ -28,7 +28,7 @@ TOP_MEMORY_LIBS := $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/
 sdc_files = constraints/$(1).func.sdc $(wildcard constraints/$(1).budgets.tcl)
 
 # scripts behind each stage, per level
-FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl)
+FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl) $(TOOLS_DIR)/repair_settings.tcl
 PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl spares.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
 CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl) $(TOOLS_DIR)/clock_trunk.tcl
 floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
@@ -151,13 +151,14 @@ endef
 # a repair round on the routed design, timed on sign-off's extraction of it; it writes 5_route.odb
 # again from the router's 5_route_router.odb
 define closure_stage
-$(eval $(call content_key,$(BUILD)/$(1)/closure.key,$(BUILD)/$(1)/route.key flow/common/closure.tcl flow/common/closure_slow_hold.tcl flow/common/closure_reference.tcl flow/common/closure_util.tcl flow/$(1)/config.mk,,$(BUILD)/$(1)/route.done))
+$(eval $(call content_key,$(BUILD)/$(1)/closure.key,$(BUILD)/$(1)/route.key flow/common/closure.tcl flow/common/closure_hold.tcl flow/common/closure_reference.tcl flow/common/closure_util.tcl flow/$(1)/config.mk,,$(BUILD)/$(1)/route.done))
 $(BUILD)/$(1)/closure.done: $(BUILD)/$(1)/closure.key
 	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D layout=routed -j $(THREADS) --out $(BUILD)/$(1)/closure/signoff > $(BUILD)/$(1)/logs/closure_signoff.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/closure_signoff.log; exit 1; }
 	for step in pick check; do for corner in slow fast; do \
 	  $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure_reference.tcl RUN_LOG_NAME_STEM=closure_$$$${step}_$$$$corner CORNERS=$$$$corner CLOSURE_STEP=$$$$step CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure) || exit 1; done; done
 	$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure.tcl RUN_LOG_NAME_STEM=closure CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure)
-	$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure_slow_hold.tcl RUN_LOG_NAME_STEM=closure_slow_hold CORNERS=slow CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure)
+	for corner in slow fast; do \
+	  $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/closure_hold.tcl RUN_LOG_NAME_STEM=closure_hold_$$$$corner CORNERS=$$$$corner CLOSURE_HOLD_CORNER=$$$$corner CLOSURE_SPEF_DIR=$(CURDIR)/$(BUILD)/$(1)/closure/signoff/parasitics CLOSURE_REFERENCE_DIR=$(CURDIR)/$(BUILD)/$(1)/closure) || exit 1; done
 	touch $$@
 $(1)-route: $(BUILD)/$(1)/closure.done
 endef

@@ -94,6 +94,30 @@ foreach entry $::memory_clocks {
     $iterm connect $clock_net
 }
 puts "clock tree: [llength $::memory_clocks] memory clock pins on buffers of the register tree"
+
+# each spare flip-flop held back joins the leaf net whose driver is nearest
+foreach entry $::spare_clocks {
+    lassign $entry inst_name net_name
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
+    }
+    set iterm [[$block findInst $inst_name] findITerm CLK]
+    lassign [$iterm getAvgXY] ok x y
+    set best [$block findNet $net_name]
+    set best_distance 1e18
+    foreach leaf [dict get $leaves $net_name] {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL" || [is_flop [$driver getInst]]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$d < $best_distance} {
+            set best $leaf
+            set best_distance $d
+        }
+    }
+    $iterm connect $best
+}
+puts "clock tree: [llength $::spare_clocks] spare flip-flops on leaf nets of the register tree"
 global_connect
 detailed_placement
 
@@ -108,6 +132,14 @@ set_propagated_clock [all_clocks]
 # the scan enables is repaired along with the rest; its setup is timed in the mode shift alone
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# where a level asks for it, scan_mode is left free too: the reset bypasses that it selects are timed
+# in the parent through this level's views, which hold no case analysis, so their path from rst_n
+# must be as fast as the functional one; scan_mode itself holds still in both modes
+if {[info exists ::env(FREE_SCAN_MODE)] && $::env(FREE_SCAN_MODE)} {
+    unset_case_analysis [get_ports scan_mode]
+    set_false_path -setup -from [get_ports scan_mode]
+}
 
 # the trunk keeps to the top layers, through the router's own hook
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(CLOCK_TRUNK_TCL)]} {

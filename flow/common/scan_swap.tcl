@@ -37,3 +37,8 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flip-flops now SDFH"
+
+# the repair's settings, where the place-and-route program gives a hook for them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    source $::env(REPAIR_SETTINGS_TCL)
+}

@@ -70,8 +70,10 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 
 # routing: a repair round on extracted wires where the estimates missed
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/eco.tcl
-# hold at SS on sign-off's wires after the closure round, for the descriptor inputs
+# hold at SS on sign-off's wires after the closure round, for the descriptor inputs, and at FF from
+# the input ports, which flat timing reads about 30 ps shorter than the top's own timing
 export CLOSURE_SLOW_HOLD_MARGIN = 30
+export CLOSURE_PORT_HOLD_MARGIN = 40
 export ECO_SETUP_MARGIN = 20
 
 # finish
