@@ -278,13 +278,13 @@ path-groups:
 	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE)$(GROUPS_REVISION).txt
 
 # the slice's port delays from flat timing of a sign-off run of both levels (BUDGET_GRADE, default
-# the 1.15 GHz grade's), written for the slice's constraints
+# the 1.15 GHz grade's), widened to the committed ones and written for the slice's constraints
 BUDGET_GRADE ?= 1150
 BUDGET_SOURCE ?= the sign-off runs in $(BUILD)/signoff
 slice-budgets:
 	@mkdir -p $(BUILD)/reports
 	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(BUDGET_GRADE)) BUDGET_OUTPUT=$(CURDIR)/$(BUILD)/reports/slice_budgets.txt \
-	  BUDGET_SOURCE="$(BUDGET_SOURCE)" \
+	  BUDGET_SOURCE="$(BUDGET_SOURCE)" BUDGET_PREVIOUS=$(CURDIR)/constraints/$(SLICE_NAME).budgets.tcl \
 	  BUDGET_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
 	  BUDGET_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
 	  $(call layout_script,scripts/slice_budgets.tcl)

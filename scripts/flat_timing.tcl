@@ -76,7 +76,41 @@ foreach instance $instances {
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-read_sdc $project/constraints/$top.$mode.sdc
+
+# port delays count from the reference registers that the top's sign-off chose for this mode and
+# corner: in the flat netlist the register nearest the mean lies inside a slice, whose own tree puts
+# OCV on the reference that the top's sign-off does not see (its output paths read up to 57 ps shorter)
+set references [dict create]
+set effective [open [dict get $runs $top]/timing/$mode/$corner/effective.sdc]
+foreach line [split [read $effective] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind clock pin]} {
+        if {![dict exists $references $clock]} {
+            dict set references $clock $pin
+        }
+    }
+}
+close $effective
+if {![dict size $references]} {
+    error "flat timing: no reference register in the top's sign-off constraints of $mode at $corner"
+}
+set sdc_copy [file join [file dirname [dict get $runs $top]] flat_[file tail [dict get $runs $top]]_${mode}_$corner.sdc]
+set source [open $project/constraints/$top.$mode.sdc]
+set copy [open $sdc_copy w]
+foreach line [split [read $source] \n] {
+    if {![string match "source /opt/signoff/sdc.tcl" $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+proc at_mean_arrival {clock} {
+    global references
+    if {![dict exists $references $clock]} {
+        error "flat timing: the top's sign-off chose no reference register for $clock"
+    }
+    return [list -clock $clock -reference_pin [get_pins [string map {[ \\[ ] \\]} [dict get $references $clock]]]]
+}
+read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
 # the slice's memories carry the same typical-only derates as in its own constraints

@@ -31,7 +31,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.020, 0.710]
+output_ns = [0.019, 0.710]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -39,7 +39,7 @@ load_ff = 5.0
 name = ["pkt_*"]
 modes = ["func"]
 input_ns = [0.040, 0.550]
-output_ns = [0.070, 0.540]
+output_ns = [0.025, 0.540]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -47,14 +47,14 @@ load_ff = 5.0
 name = ["tbl_*"]
 modes = ["func"]
 input_ns = [0.050, 0.620]
-output_ns = [0.030, 0.430]
+output_ns = [0.030, 0.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.080, 0.320]
+input_ns = [0.080, 0.339]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -84,7 +84,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["res_*"]
 modes = ["shift"]
-output_ns = [0.020, 4.0]
+output_ns = [0.019, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -92,7 +92,7 @@ load_ff = 5.0
 name = ["pkt_*"]
 modes = ["shift"]
 input_ns = [0.040, 4.0]
-output_ns = [0.070, 4.0]
+output_ns = [0.025, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -94,30 +94,6 @@ foreach entry $::memory_clocks {
     $iterm connect $clock_net
 }
 puts "clock tree: [llength $::memory_clocks] memory clock pins on buffers of the register tree"
-
-# each spare flip-flop held back joins the leaf net whose driver is nearest
-foreach entry $::spare_clocks {
-    lassign $entry inst_name net_name
-    if {![dict exists $leaves $net_name]} {
-        dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
-    }
-    set iterm [[$block findInst $inst_name] findITerm CLK]
-    lassign [$iterm getAvgXY] ok x y
-    set best [$block findNet $net_name]
-    set best_distance 1e18
-    foreach leaf [dict get $leaves $net_name] {
-        set driver [net_driver $leaf]
-        if {$driver eq "NULL" || [is_flop [$driver getInst]]} continue
-        lassign [$driver getAvgXY] ok dx dy
-        set d [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$d < $best_distance} {
-            set best $leaf
-            set best_distance $d
-        }
-    }
-    $iterm connect $best
-}
-puts "clock tree: [llength $::spare_clocks] spare flip-flops on leaf nets of the register tree"
 global_connect
 detailed_placement
 

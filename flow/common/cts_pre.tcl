@@ -13,19 +13,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: [llength $::memory_clocks] memory clock pins held back"
 
-# where a level asks for it, the spare flip-flops too: at the top they stand at grid points away from
-# the other registers, and the tree built to reach them was about 60 ps deeper everywhere
-set ::spare_clocks {}
-if {[info exists ::env(HOLD_BACK_SPARE_CLOCKS)] && $::env(HOLD_BACK_SPARE_CLOCKS)} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend ::spare_clocks [list [$inst getName] [[$iterm getNet] getName]]
-        $iterm disconnect
-    }
-    puts "clock tree: [llength $::spare_clocks] spare flip-flop clock pins held back"
-}
-
 # the platform's clock wire estimate is far above the M5 wires the tree is routed on
 set_wire_rc -clock -layer M5
