@@ -77,40 +77,7 @@ foreach instance $instances {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# port delays count from the reference registers that the top's sign-off chose for this mode and
-# corner: in the flat netlist the register nearest the mean lies inside a slice, whose own tree puts
-# OCV on the reference that the top's sign-off does not see (its output paths read up to 57 ps shorter)
-set references [dict create]
-set effective [open [dict get $runs $top]/timing/$mode/$corner/effective.sdc]
-foreach line [split [read $effective] \n] {
-    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind clock pin]} {
-        if {![dict exists $references $clock]} {
-            dict set references $clock $pin
-        }
-    }
-}
-close $effective
-if {![dict size $references]} {
-    error "flat timing: no reference register in the top's sign-off constraints of $mode at $corner"
-}
-set sdc_copy [file join [file dirname [dict get $runs $top]] flat_[file tail [dict get $runs $top]]_${mode}_$corner.sdc]
-set source [open $project/constraints/$top.$mode.sdc]
-set copy [open $sdc_copy w]
-foreach line [split [read $source] \n] {
-    if {![string match "source /opt/signoff/sdc.tcl" $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
-proc at_mean_arrival {clock} {
-    global references
-    if {![dict exists $references $clock]} {
-        error "flat timing: the top's sign-off chose no reference register for $clock"
-    }
-    return [list -clock $clock -reference_pin [get_pins [string map {[ \\[ ] \\]} [dict get $references $clock]]]]
-}
-read_sdc $sdc_copy
+read_sdc $project/constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # the slice's memories carry the same typical-only derates as in its own constraints
@@ -119,10 +86,23 @@ set_timing_derate -early -cell_delay 0.90 $slice_memories
 set_timing_derate -late -cell_delay 1.10 $slice_memories
 set_timing_derate -late -cell_check 1.10 $slice_memories
 
-set setup [worst_slack -max]
-set tns [total_negative_slack -max]
-set hold [worst_slack -min]
-puts [format "flat %-5s %-4s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %8.1f" $mode $corner $setup $tns $hold]
+# paths between registers and memories, across the hierarchy; the top's port paths are timed by its
+# sign-off against the mean clock arrival as a figure, which a reference register here cannot give
+# (for hdr_data[229] in run r38, -1.8 ps here against sign-off's +60.7 ps), so they are reported only
+proc worst {side from to} {
+    set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
+}
+set registers [all_registers -clock_pins]
+set captures [all_registers -data_pins]
+set setup [worst max $registers $captures]
+set hold [worst min $registers $captures]
+if {$setup eq "inf" || $hold eq "inf"} {
+    error "flat timing: no path between registers in $mode at $corner"
+}
+puts [format "flat %-5s %-4s setup_wns_ps %8.1f hold_wns_ps %8.1f between registers" $mode $corner $setup $hold]
+puts [format "flat %-5s %-4s ports setup %8.1f ps hold %8.1f ps, judged by the top's sign-off" $mode $corner \
+    [worst_slack -max] [worst_slack -min]]
 # the worst paths that leave the slices (result beats into the reorder buffer) and that enter them
 # (packet and table buses), which the offset between the slices' registers and the top's sets
 foreach {label pins} {from_slices {u_slice*/res_*} into_slices {u_slice*/pkt_* u_slice*/tbl_*}} {
