@@ -2,14 +2,17 @@ Constraints
 ===========
 
 Each level has one SDC file for each mode, in ``constraints/``. Times are in ps and loads in fF, the
-units of the ASAP7 libraries.
+units of the ASAP7 libraries. The ``clk`` period of the mode ``func`` is that of the grade, from
+``CLK_PERIOD_PS`` where a sign-off configuration sets it and 869 ps otherwise, so that the flow closes
+the layout at the faster grade. The hand-off views carry one SDC for each grade, written by
+``scripts/grade_sdc.py`` with the period and the slice's budgets in place.
 
 ========================== ======= ===== ===================================== =========================
 File                       Level   Mode  Clocks                                Held by case analysis
 ========================== ======= ===== ===================================== =========================
-``eps_slice.func.sdc``     slice   func  ``clk`` 952                           ``scan_en`` 0, ``scan_mode`` 0
+``eps_slice.func.sdc``     slice   func  ``clk`` 952 or 869                    ``scan_en`` 0, ``scan_mode`` 0
 ``eps_slice.shift.sdc``    slice   shift ``clk`` 10,000                        ``scan_mode`` 1
-``daroca_eps.func.sdc``    top     func  ``clk`` 952, ``reg_clk`` 4,000        ``scan_en`` 0, ``scan_mode`` 0
+``daroca_eps.func.sdc``    top     func  ``clk`` 952 or 869, ``reg_clk`` 4,000 ``scan_en`` 0, ``scan_mode`` 0
 ``daroca_eps.shift.sdc``   top     shift ``clk`` 10,000, ``reg_clk`` 10,000    ``scan_mode`` 1
 ========================== ======= ===== ===================================== =========================
 
@@ -52,11 +55,11 @@ Exceptions
 
 The top's resets are asynchronous. ``rst_n`` and ``reg_rst_n`` are asserted at their synchronizers
 without regard to a clock edge, so their paths are bounded by ``set_max_delay -ignore_clock_latency``
-to one period of their own clock (952 and 4,000 ps) and carry no hold check. The register port's
+to one period of their own clock (the ``clk`` period and 4,000 ps) and carry no hold check. The register port's
 handshake crosses between ``clk`` and ``reg_clk`` through two-flop synchronizers. The request fields
 stay unchanged while they cross, and the core reads them no earlier than two core cycles after the
 request reaches its first synchronizer stage. Every path between the two clocks is therefore bounded
-to two core periods (1,904 ps; one shift period in the mode ``shift``) in both directions, and has no
+to two ``clk`` periods (1,904 or 1,738 ps; one shift period in the mode ``shift``) in both directions, and has no
 hold check. The bound lets the register port stay at the west end of the strip while the next-hop
 table it writes stands at the east end. The case analysis
 of the two test inputs is the only other exception.
@@ -65,40 +68,31 @@ Slice budgets
 -------------
 
 A signal between the top and a slice leaves a register at one end, crosses the strip and is captured
-by a register at the other end, all in one cycle of 922 ps once the setup uncertainty is taken off.
-The budgets split that cycle where the slice's side is short: its port registers lie in the 16 um
-band along its south edge, right behind the pins. The figures below were measured on the placed
-design at the slow corner, with 5% derates and wires estimated from the placement.
+by a register at the other end in one cycle. The slice's share of that cycle is set by the top's
+layout: each port delay is the delay at which the slice's own timing reads the slack that flat timing
+reads at that pin of the worst of the four instances, plus 10 ps, and no budget narrows from one
+measured layout to the next. ``scripts/slice_budgets.tcl`` (``make slice-budgets``) writes them to
+``constraints/eps_slice.budgets.tcl``, which both grades read. The values of release 1.3, measured on
+the layouts of run r38, count from the mean clock arrival at the slice's registers:
 
-=================================== ===================================== ========
-Item                                Source                                ps
-=================================== ===================================== ========
-Flip-flop clock to output           ``SDFHx1`` in the strip               72
-Repeated wire in the strip          about 1.4 ps per um, repeaters placed 600 for 430 um
-4:1 result multiplexer              two gates                             70
-Memory setup, derated               ``fakeregfile_64x64``                 55
-Slice pin to port register          slice model, ``pkt_*`` and ``tbl_*``  75 to 81
-Slice register to result pin        slice model, ``res_data``             117 to 120
-Slice pin to result clock gates     slice model, ``res_ready``            245
-=================================== ===================================== ========
+============================================== ========== ============ ============
+Ports                                          Direction  Outside max  Outside min
+============================================== ========== ============ ============
+``pkt_*`` but ``pkt_ready``                    in         550          40
+``tbl_*`` but ``tbl_done``                     in         620          50
+``res_ready``                                  in         400          50
+``rst_n``                                      in         339          80
+``scan_in``                                    in         440          50
+``res_*`` but ``res_ready``                    out        710          19
+``pkt_ready``                                  out        540          25
+``tbl_done``                                   out        475          30
+``scan_en``, ``scan_mode``, ``scan_out``       in and out 680          0
+every port in ``shift``                        in and out 4,000        as ``func``
+============================================== ========== ============ ============
 
-A top register in the middle of the strip reaches the pins of every slice within about 430 um, so the
-inputs leave the top 680 ps (72 + 600 and a little margin) and the slice 242 ps. The result words
-also pass the multiplexer and meet the memory's setup outside, so the results leave the top 720 ps.
-``res_ready`` goes straight into the enables of the clock gates in front of the result register. The
-gates sit at the root of their branch and see the edge before the mean of the registers, so the slice
-keeps 322 ps for it and the top 600.
-
-============================================== ========== ============ ============ ============
-Ports                                          Direction  Outside max  Inside       Outside min
-============================================== ========== ============ ============ ============
-``pkt_*``, ``tbl_*``, ``rst_n``, ``scan_*``    in         680          242          0
-``res_ready``                                  in         600          322          0
-``res_*`` but ``res_ready``                    out        720          202          0
-``pkt_ready``, ``tbl_done``, ``scan_out``      out        680          242          0
-every port in ``shift``                        in and out 4,000        6,000        0
-============================================== ========== ============ ============ ============
-
-The minimum delays are 0 at both ends. The slice pads its own inputs for hold behind its pins, and the
-top repairs the memories' hold at the reorder buffer, where the slice's timing model gives the early
-clock-to-output of its result registers.
+The minimum delays are what the shortest instance delivers, so the slice pads none of its inputs for
+hold. Where a bus is short, the top's hold repair pads it against the slice's timing model, which
+states the slice's own hold need at each pin. The slice's flow leaves ``scan_mode`` free after the
+clock tree, as it does ``scan_en``, so that the reset bypasses from ``rst_n`` are as fast as the
+functional reset: the slice's timing views carry no case analysis, and the top times those arcs in
+the mode ``func`` too.

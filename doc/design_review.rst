@@ -211,3 +211,46 @@ Changes after the review
 ------------------------
 
 The specification fixes details that the plan left open. Two of them change the plan's rule that every signal crossing the top's strip is registered at both ends. ``res_data`` goes from the slice's result register through the top's write mux into the reorder macros in one cycle, and ``res_ready`` is used by the slice directly, so the top keeps no copy of four 512-bit beats. A slice can then offer a new beat every third cycle, against one every fourth that the throughput case needs. ``pkt_ready`` returns one pending-queue credit per cycle in place of a ready level.
+
+Review of the 1.15 GHz grade for release 1.3
+--------------------------------------------
+
+The plan for a faster grade (``clk`` at 0.869 ns, signed off on the layout of the 1.05 GHz grade) was
+reviewed against the budgets. These are the review's findings 24 to 30, numbered on from the lists above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39. The slices' registers were to move later to help their inputs while the inputs' hold pads were trimmed. An offset gives the inputs its setup but spends the same hold at FF, and takes it from the result beats, which close only with an offset of 5 ps or less (23 ps in release 1.2).
+     - serious
+     - The offset is set level on sign-off's wires from both crossings in flat timing: the top's clock aims the slices' registers 22 ps ahead of its own on the tree stage's estimate, which put them 23 ps after on extracted wires in release 1.2. Hold is trimmed against flat timing at FF.
+     - the path groups of run r37 and flat timing at both periods in run r39
+   * - 40. The hold pad at the slice's table inputs served slice 0's short bus but sat in all four instances (+28 ps of hold and +12 ps of setup at one pin).
+     - serious
+     - The slice's port budgets are the envelope over its four instances, measured in flat timing (``scripts/slice_budgets.tcl``), with a minimum input delay of 40 to 80 ps where it was 0. The slice keeps no pad at its inputs, and the top's hold repair pads a short bus against the slice's timing model.
+     - flat hold at FF and the slice's input slack at both grades, run r39
+   * - 41. The 1.05 GHz slice configurations were to stay as released while the grade changed the slice's budgets and clock offset, so one grade could read a pin short of hold that the other passes.
+     - serious
+     - Both grades' constraints are one file per level and mode, which differ only in the ``clk`` period that each configuration names; the budgets are derived once, in ps, and read by both.
+     - equal hold figures of both grades at each level, run r39
+   * - 42. The levers acted on the crossings and not on the ECO revision's stage 2 path (-59 ps at 0.869 ns), whose spares are already SLVT with strong drives.
+     - serious
+     - The base is closed at 0.869 ns, so its stage 2 logic and the cells around the spares are sized for the faster clock; the revision's spares are those of release 1.2.
+     - the trial revision on the base's global route and the revision's sign-off at both grades, runs r38 and r39
+   * - 43. Balancing the reorder memories to the mean was not neutral: the latest memory captures its writes about 145 ps after the middle of the range.
+     - minor
+     - Each reorder memory's write clock is delayed by the tree stage from its write slack, up to 40 ps and only where the write hold leaves room; the read clock stays on the register tree.
+     - the result-beat and reorder-read path groups at both grades, run r39
+   * - 44. ``hdr_ready`` read -1 ps at 0.869 ns, and the plan said that no port path depends on a far fanout.
+     - minor
+     - The header registers' clock gates are clocked up to 35 ps later, within the 5% of the period that a port register may stand from the mean, and the router's repair closes every path within reach; the specification's sentence is corrected.
+     - the ``hdr_ready`` path group at both grades, run r39
+   * - 45. Flat timing (+42.4 ps, about -41 ps at 0.869 ns) was not named for the grade.
+     - minor
+     - Flat timing runs at both periods for both revisions, and its worst group is part of the deficit list.
+     - flat timing in runs r37 and r39

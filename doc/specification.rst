@@ -1,7 +1,7 @@
 Specification
 =============
 
-daroca-eps is the egress encapsulation push-list sequencer of a core router forwarding ASIC. For each packet descriptor it looks up a next-hop entry, walks a linked list of push entries, and builds the encapsulation header that goes ahead of the packet, in a window of 128 bytes. The block is built in ASAP7 at 1.05 GHz as one top, ``daroca_eps``, holding four copies of one hardened partition, ``eps_slice``. The ports, the register map and the outcome of every case where requests meet are in the interface document. This document gives the structure, the cycle timing that the reference model follows, and the physical plan.
+daroca-eps is the egress encapsulation push-list sequencer of a core router forwarding ASIC. For each packet descriptor it looks up a next-hop entry, walks a linked list of push entries, and builds the encapsulation header that goes ahead of the packet, in a window of 128 bytes. The block is built in ASAP7 as one top, ``daroca_eps``, holding four copies of one hardened partition, ``eps_slice``. It comes in two grades, 1.05 GHz and 1.15 GHz, signed off on one layout. The ports, the register map and the outcome of every case where requests meet are in the interface document. This document gives the structure, the cycle timing that the reference model follows, and the physical plan.
 
 Levels, clocks and modes
 ------------------------
@@ -34,13 +34,15 @@ The 68 SRAM macros are 48 in the slices and 20 at the top. M8 and M9 carry only 
      - Mode ``func``
      - Mode ``shift``
    * - ``clk``
-     - 0.952 ns (1.05 GHz)
+     - 0.952 ns (1.05 GHz grade), 0.869 ns (1.15 GHz grade)
      - 10 ns
    * - ``reg_clk``
      - 4.0 ns (250 MHz), asynchronous to ``clk``
      - 10 ns
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The mode ``shift`` holds ``scan_mode`` at 1 and times ``scan_en`` as an ordinary input, so that its buffer tree to every scan mux and clock-gate test enable is timed. The slice has only ``clk``.
+
+The layout is closed at the 1.15 GHz grade and signed off at both. The two grades' constraints are the same files and differ only in the ``clk`` period, which each sign-off configuration names (``CLK_PERIOD_PS``, 869 ps where none is named, as in the flow). The bound on ``rst_n`` is one ``clk`` period and the bound between ``clk`` and ``reg_clk`` two, so both follow the period too. The slice's port delays and the clock offsets are derived once for the layout and read by both grades, so hold does not depend on the grade. The memory powers scale with the clock (section "Clock, power and scan").
 
 Every flip-flop is a scan flip-flop except the first two stages of each reset synchronizer, which need an asynchronous clear. Every clock gate has a test enable driven by ``scan_en``.
 
@@ -231,11 +233,15 @@ Each slice sends 512 data bits that spread over the full width, and about 1,024 
 Clock, power and scan
 ---------------------
 
-The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, is within 6 ps of the mean arrival of the top's registers. Before that, any buffer of the tree (other than the memories' own clock buffers) whose output slew exceeds 80 ps at SS on the tree stage's estimate is sized to a BUFx12f, so that no branch of port registers stands far after the mean. The ``reg_clk`` tree is local to the register port at the west end.
+The top's ``clk`` pin is at the middle of the north edge, over the channel between slices 1 and 2. Its tree runs down that channel on M7 and branches in the strip to the four slice clock pins and the top's registers, which are balanced to the slices' own insertion delay. The tree builder balances the top's registers to the latest register of each slice, as the slice's timing model gives it, while port budgets count from the mean over all registers. So after the tree is built, each slice clock pin gets delay buffers until the mean arrival of the slice's registers, which the slice's view stage measures at SS, stands within 6 ps of a lead (``SLICE_CLOCK_LEAD``, 22 ps) ahead of the mean arrival of the top's registers. Before that, any buffer of the tree (other than the memories' own clock buffers) whose output slew exceeds 80 ps at SS on the tree stage's estimate is sized to a BUFx12f, so that no branch of port registers stands far after the mean. The ``reg_clk`` tree is local to the register port at the west end.
 
-The balance is made on the tree stage's estimate of the clock wires, which puts the slices' registers 4 to 11 ps after the top's where the extracted wires put them about 15 ps later still. On the extracted wires of release 1.1 (the closure stage's check at SS, runs r27 and r28) the top's registers stand at 637.5 ps on average and each slice's registers 19.5 to 27.5 ps after them (slice 3 the latest), as release 1.0's stood about 22 ps after. Release 1.1 keeps that offset and does not balance on extracted wires. In release 1.2 (run r33) the top's registers stand at 680.9 ps on average and each slice's 22.7 to 24.4 ps after them. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. The worst of these paths in flat timing set the margin that the offset leaves. In release 1.1 (run r28) they are a result path out of slice 3 into reorder memory 4 at +66.5 ps of setup at SS, and a packet register of the dispatcher into slice 3's input register at +51.2 ps of hold at FF; the paths into the slices have +187.6 ps of setup and the paths out of them +62.2 ps of hold. Flat timing's worst slack of all, +54.8 ps of setup and +11.2 ps of hold, lies on paths that do not cross the slices' edge.
+The balance is made on the tree stage's estimate of the clock wires, and the extracted wires put the slices' registers later than that estimate: 19.5 to 27.5 ps after the top's in release 1.1 (runs r27 and r28) and 22.7 to 24.4 ps after in release 1.2 (run r33), where the estimate had them level. The lead takes that difference back, so that on sign-off's wires the slices' registers stand level with the top's. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. At 0.869 ns the result beats closed only with the slices less than about 5 ps late (run r37), while the buses into the slices had setup to spare and take their hold from the top's own pads (section "Budgets"). The offset is therefore set from both crossings in flat timing, at SS for setup and at FF for hold.
 
-The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). In release 1.1 it was 465.3 to 738.3 ps (run r28), and in release 1.2 it is 509.4 to 798.7 ps (run r33). Both ends are reorder memories' ``rclk`` pins. The depth of the tree is set by the slices. A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. The top's registers therefore stand at 615 to 667 ps at SS in release 1.1 (run r28). In release 1.2 they stand at 641 to 713 ps (685 ps on average, 47 ps later) and the slices' clock pins about 55 ps later than in release 1.1. The rebuilt tree is deeper, with the spares' flip-flops among its sinks, and the cause of the extra depth was not traced further. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers. They set both ends of the range.
+The sixteen clock gates of the header output register take ``hdr_ready`` at their enables, across up to 480 um of the south edge from its pin, and the header outputs behind them had far more setup than that path. Each gate is clocked 25 to 35 ps later by one BUFx12f on its clock pin (``HEADER_GATE_DELAY`` and ``HEADER_GATE_LIMIT``). The header registers are port registers and must stand within 5% of the period of the mean clock arrival, 43.45 ps at 0.869 ns, which the limit keeps.
+
+Each reorder memory captures its writes at ``wclk`` and launches its reads at ``rclk``. The result beats from the far slices set the top's worst setup, and the latest memory captured its writes about 145 ps after the middle of the memories' range in release 1.2. So where the tree stage's estimate reads a memory's write setup under 30 ps (``REORDER_WRITE_GOAL``) and its write hold leaves room (the shift at FF is taken as 0.6 of that at SS), its ``wclk`` gets BUFx12f delay buffers by up to 40 ps. Its ``rclk`` stays on the copy of the nearest leaf buffer, with the reads.
+
+The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). It was 465.3 to 738.3 ps in release 1.1 (run r28) and 509.4 to 798.7 ps in release 1.2 (run r33). A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. Release 1.2's tree was deeper than release 1.1's (the top's registers 47 ps later) because of the top's spare flip-flops. They stand at the points of the spare pool's grid, away from the other registers, and the tree builder reached out to them: on release 1.2's placement the tree stage's estimate gave a latency of 395 to 749 ps with them on the tree and 327 to 670 ps with them held off (run r38), while the slices' own views had become shallower (308 ps to their latest register at SS, against 322 ps in release 1.1). Release 1.3 keeps the spares on the tree. Held off it and hung on the nearest leaf afterwards, they made the top's registers 44 ps earlier at sign-off, but the header registers then stood 45.8 ps after the mean, over the 5% limit, and ``hdr_ready`` missed by 32 ps (run r38), since the offsets above are set for the tree as it is. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers.
 
 The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
@@ -261,7 +267,7 @@ The top's power grid ends in vertical M9 straps, which are the block's supply pi
      - 0.216 um wide, every 5.4 um; over each memory 0.12 um wide, every 1.08 um
      - the M2 and M1 rails and each memory's M4 supply bars
 
-The slices draw most of the current through their M6 supply pins, so the M7 straps stand close enough that no pin carries its current far along M6. The memories' M4 supply bars are 0.096 um wide, so M5 straps cross each of them every 1.08 um. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, with each memory at its timing view's power plus the macro power of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64), as sign-off counts it.
+The slices draw most of the current through their M6 supply pins, so the M7 straps stand close enough that no pin carries its current far along M6. The memories' M4 supply bars are 0.096 um wide, so M5 straps cross each of them every 1.08 um. The static drop limit of 3% per rail is shared out as 1.0% in the slice, from its own pins, and 2.0% at the top, with each memory at its timing view's power plus the macro power of the requirements (4 mW per 256x128, 1.5 mW per 256x32, 2.5 mW per 256x64 and 1 mW per 64x64 at 1.05 GHz, and 4.38, 1.64, 2.74 and 1.10 mW at 1.15 GHz), as sign-off counts it. The drop estimate below uses the 1.15 GHz powers, the higher of the two.
 
 The top's static drop is estimated before detailed routing, on the global-routed database, by ``make outline-judges``, since sign-off's drop check needs routed nets. The estimate solves the top's grid from the bump points of the sign-off configuration at 0.7 V. Each slice draws the power of the slice's own sign-off, fed at the middle of each of its M6 supply straps as sign-off's drop check feeds a block, and each memory draws the timer's power plus its configured power. Up to release 1.1 the estimate spread each slice's current along its straps and gave the memories only their configured power, so it read about a quarter of sign-off's drop (0.49% where sign-off read 1.73% on release 1.0). It now reads the same on the global-routed and the routed databases, and 4 to 5% above sign-off on VDD and 14 to 18% above on VSS on the routed tops of releases 1.0 and 1.1 (1.80% and 2.01% where sign-off read 1.73% and 1.76%, run r24, and 1.76% and 2.00% where sign-off read 1.67% and 1.70%, run r28). The slices set the worst drop on both rails, and there the estimate reads high. Beside the memories it reads up to 15% low. An outline is taken on when the estimate stays under 2.4% on both rails with its worst point at the slices (the limit plus the estimate's over-read), and an outline whose worst point lies at the memory rows is judged from the voltage map.
 
@@ -286,11 +292,13 @@ Budgets
    * - SLVT cells
      - at most 28% at each level
    * - decode stage
-     - arrival at the control macro pins at most 792 ps after the launching edge at SS with OCV
+     - arrival at the control macro pins at most 792 ps (1.05 GHz) or 709 ps (1.15 GHz) after the launching edge at SS with OCV
 
-The decode budget is 952 ps less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The macros have only a typical timing view (0.7 V, 25 C), so their setup and clock-to-output at SS and FF are estimates from that view with a 10% derate.
+The decode budget is the period (952 or 869 ps) less 30 ps of uncertainty, 55 ps of derated macro setup, 25 ps of clock OCV and 50 ps kept for margin, less any early clock offset of the control macros, which hang on the register tree. The port budgets, the uncertainties and the shift and register-port clocks are the same at both grades, since the neighbours' own delays do not shrink with this block's grade. The macros have only a typical timing view (0.7 V, 25 C), so their setup and clock-to-output at SS and FF are estimates from that view with a 10% derate.
 
-The paths that cross the slice's edge are budgeted as follows. Registered slice inputs have most of the cycle outside the slice. ``res_data`` leaves the slice's result register near its south edge and reaches the reorder macros through the write mux, and ``res_ready`` leaves the top's grant register and reaches the clock-gate enables of the slice's result register. The slice's share of each is stated in the constraints document. ``hdr_ready`` reaches the clock gates of the header output register, which stand above their pins across about 520 um of the south edge (550 um in release 1.0), within 952 less 430 less 30 ps, about 490 ps. The descriptor and header ports are registered next to their pins, and ``hdr_ready`` drives only the enable of the header output register's clock gates and a few control flops, so no port path depends on a far fanout.
+The paths that cross the slice's edge are budgeted from the top's layout. One ``eps_slice`` serves four instances, and the register port stands at the west end of the strip and the dispatcher at the east, so the table buses of slices 0 and 1 and the packet buses of slices 2 and 3 are short while the others run up to 420 um further. Each port delay of the slice is the delay at which the slice's own timing reads the slack that flat timing reads at that pin of the worst instance, for setup at SS and for hold at FF, plus 10 ps. ``scripts/slice_budgets.tcl`` measures them on a sign-off run of both levels, widens them to those of the layouts measured before, so that they stay the envelope over every layout, and writes ``constraints/eps_slice.budgets.tcl``, which both grades' slice constraints read (values in the constraints document). With a minimum input delay of 40 to 80 ps where it was 0, the slice keeps no hold pad behind its inputs, and the top's hold repair pads a short bus against the slice's timing model instead.
+
+``res_data`` leaves the slice's result register near its south edge and reaches the reorder macros through the write mux, and ``res_ready`` leaves the top's grant register and reaches the clock-gate enables of the slice's result register. ``hdr_ready`` reaches the clock gates of the header output register, which stand above their pins across up to 480 um of the south edge from its pin, within 869 less 430 less 30 ps, about 410 ps, at the faster grade. It is the one port path of the top that depends on a far fanout: its repeaters run along the edge, and the gates are clocked later by up to 35 ps (section "Clock, power and scan"). The descriptor and header data ports are registered next to their pins.
 
 Sizing
 ------
