@@ -363,5 +363,23 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not routed
      - none
      - not recorded
+   * - ``r37``
+     - both, both revisions, flat
+     - release 1.2 rebuilt and read at 0.869 ns (``--only timing`` of the 1.15 GHz configurations, path groups)
+     - slice -70.7, top -18.2, flat -40.6, ECO stage 2 -59.5
+     - not recorded
+     - slice +15.7, top +12.9, flat +11.3
+     - as ``r33``
+     - not run
+     - as ``r33``
+   * - ``r38``
+     - both, both revisions, flat
+     - development builds 1 to 10 of release 1.3 at 0.869 ns, and the tree experiments
+     - build 10: slice +21.6, top +14.5, flat +35.8 between registers
+     - not recorded
+     - build 10: slice +13.8, top +12.1, flat +12.1
+     - none in the global route
+     - not run
+     - not recorded
 
 ``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
