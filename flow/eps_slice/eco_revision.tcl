@@ -249,8 +249,9 @@ set skip_high [gate $selection AOI221x1_$flavor eco_skip_high \
 
 # length bits 5:0 of the selected word, forced to 0 on a skip
 # each bit is cut where the word select ends, found back from r2_control's D pin through inverters
-# and buffers: every use of the fetched length lies behind that net, which carries the inverted bit
-# in this netlist, so a skip forces it to 1
+# and buffers: every use of the fetched length lies behind that net. Where the net carries the
+# inverted bit a skip forces it to 1; where it carries the true bit, as the repair left some bits, the
+# gate forces its complement between two spare inverters
 for {set bit 0} {$bit < 6} {incr bit} {
     set net [[[find_inst [register u_context.r2_control $bit]] findITerm D] getNet]
     set inverted 0
@@ -268,9 +269,6 @@ for {set bit 0} {$bit < 6} {incr bit} {
             set inverted [expr {!$inverted}]
         }
         set net [[lindex $inputs 0] getNet]
-    }
-    if {!$inverted} {
-        error "length bit $bit is cut at [$net getName], which carries the true bit"
     }
 
     # loads far from the cut take a gate of their own, so that the near ones, which lead on to the
@@ -291,7 +289,14 @@ for {set bit 0} {$bit < 6} {incr bit} {
         set near $far
         set far {}
     }
-    set gated [gate $selection AO21x2_$flavor eco_length_$bit [list A1 $skip_low A2 $skip_high B $net] $point]
+    set complement $net
+    if {!$inverted} {
+        set complement [gate $selection INVx2_$flavor eco_length_${bit}_not [list A $net] $point]
+    }
+    set gated [gate $selection AO21x2_$flavor eco_length_$bit [list A1 $skip_low A2 $skip_high B $complement] $point]
+    if {!$inverted} {
+        set gated [gate $selection INVx2_$flavor eco_length_${bit}_true [list A $gated] $point]
+    }
     foreach iterm $near {
         attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
@@ -320,12 +325,15 @@ for {set bit 0} {$bit < 6} {incr bit} {
         puts "eco: length bit $bit, [llength $moved] far loads of [$repeater getName] on a spare twin"
     }
     if {[llength $far]} {
-        set gated [gate $selection AO21x2_$flavor eco_length_${bit}_far [list A1 $skip_low A2 $skip_high B $net] $point]
+        set gated [gate $selection AO21x2_$flavor eco_length_${bit}_far [list A1 $skip_low A2 $skip_high B $complement] $point]
+        if {!$inverted} {
+            set gated [gate $selection INVx2_$flavor eco_length_${bit}_far_true [list A $gated] $point]
+        }
         foreach iterm $far {
             attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
         }
     }
-    puts "eco: length bit $bit cut at [$net getName], [llength $near] near and [llength $far] far loads"
+    puts "eco: length bit $bit cut at [$net getName] ([expr {$inverted ? "inverted" : "true"}]), [llength $near] near and [llength $far] far loads"
 }
 
 # a used spare keeps no input on its tie
