@@ -55,7 +55,6 @@ reason = "staging and commit words stay unchanged while the request is high, and
 # each rail's bumps stand 43.2 um apart on a staggered grid over every other M9 strap of that
 # rail, rows from 10.8 um, and each 16 um pad feeds its strap at three points
 [power]
-workload = "test=workload"
 sources.VDD = [
     ["M9", 6.28, 4.8], ["M9", 6.28, 10.8], ["M9", 6.28, 16.8], ["M9", 49.48, 4.8], ["M9", 49.48, 10.8], ["M9", 49.48, 16.8],
     ["M9", 92.68, 4.8], ["M9", 92.68, 10.8], ["M9", 92.68, 16.8], ["M9", 135.88, 4.8], ["M9", 135.88, 10.8], ["M9", 135.88, 16.8],

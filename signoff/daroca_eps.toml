@@ -26,3 +26,6 @@ lef = "build/eps_slice/eps_slice.lef"
 gds = "build/eps_slice/final.gds"
 report = "build/signoff/eps_slice/report.json"
 lib = { slow = "build/eps_slice/eps_slice_slow.lib", fast = "build/eps_slice/eps_slice_fast.lib", typical = "build/eps_slice/eps_slice_typical.lib" }
+
+[power]
+workload = "test=workload"

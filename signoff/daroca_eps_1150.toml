@@ -26,3 +26,7 @@ lef = "build/eps_slice/eps_slice.lef"
 gds = "build/eps_slice/final.gds"
 report = "build/signoff/eps_slice_1150/report.json"
 lib = { slow = "build/eps_slice/eps_slice_slow.lib", fast = "build/eps_slice/eps_slice_fast.lib", typical = "build/eps_slice/eps_slice_typical.lib" }
+
+# the workload at this grade's clk period
+[power]
+workload = "test=workload +period_ns=0.869"

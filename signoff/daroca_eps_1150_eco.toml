@@ -23,3 +23,7 @@ lef = "build/eco/eps_slice/eps_slice.lef"
 gds = "build/eco/eps_slice/final.gds"
 report = "build/signoff/eps_slice_1150_eco/report.json"
 lib = { slow = "build/eco/eps_slice/eps_slice_slow.lib", fast = "build/eco/eps_slice/eps_slice_fast.lib", typical = "build/eco/eps_slice/eps_slice_typical.lib" }
+
+# the workload at this grade's clk period
+[power]
+workload = "test=workload +period_ns=0.869"

@@ -23,3 +23,6 @@ lef = "build/eco/eps_slice/eps_slice.lef"
 gds = "build/eco/eps_slice/final.gds"
 report = "build/signoff/eps_slice_eco/report.json"
 lib = { slow = "build/eco/eps_slice/eps_slice_slow.lib", fast = "build/eco/eps_slice/eps_slice_fast.lib", typical = "build/eco/eps_slice/eps_slice_typical.lib" }
+
+[power]
+workload = "test=workload"

@@ -18,3 +18,7 @@ vars = { CLK_PERIOD_PS = "869" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/eps_slice.shift.sdc"]
+
+# the workload at this grade's clk period
+[power]
+workload = "test=workload +period_ns=0.869"

@@ -24,3 +24,7 @@ reason = "the revision is a change of metal and via layers on the routed base: t
 figure = "eco_cells"
 value = "cells_added + cells_moved + cells_removed + cells_resized"
 max = 0
+
+# the workload at this grade's clk period
+[power]
+workload = "test=workload +period_ns=0.869"
