@@ -68,7 +68,6 @@ def block(die, core):
         f"# each rail's bumps stand {PITCH} um apart on a staggered grid over every other M9 strap of that",
         f"# rail, rows from {ROW_START} um, and each {PAD:.0f} um pad feeds its strap at three points",
         "[power]",
-        'workload = "test=workload"',
     ]
     for rail in ("VDD", "VSS"):
         points = []
