@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-daroca-eps is delivered as one hardened block, ``daroca_eps``, a 656 x 328 um rectangle in ASAP7 (release 1.1; release 1.0 was 696 x 348 um) that holds four ``eps_slice`` partitions and 20 SRAM macros of its own. It runs at 1.05 GHz on ``clk``, with a register port on ``reg_clk``. The chip places, powers, clocks and resets the whole block, and never the slices on their own. The port behaviour is in the interface document and the physical plan in the specification, section "Floorplan".
+daroca-eps is delivered as one hardened block, ``daroca_eps``, a 656 x 328 um rectangle in ASAP7 (release 1.1; release 1.0 was 696 x 348 um) that holds four ``eps_slice`` partitions and 20 SRAM macros of its own. It comes in two grades from one layout, 1.05 GHz and 1.15 GHz on ``clk``, with a register port on ``reg_clk``; the grades differ only in the ``clk`` period that their constraints and sign-off name, and each grade has its own SDC among the views. The chip places, powers, clocks and resets the whole block, and never the slices on their own. The port behaviour is in the interface document and the physical plan in the specification, section "Floorplan".
 
 Revisions
 ---------
@@ -66,23 +66,23 @@ Clocks
      - Insertion delay, SS / TT / FF (ps)
    * - ``clk``
      - north, M7
-     - 1.05 GHz (952 ps)
+     - 1.05 GHz (952 ps) or 1.15 GHz (869 ps), by grade
      - 100 MHz
-     - 528 to 752 / 388 to 551 / 306 to 444 (release 1.1: 479 to 692 / 348 to 504 / 273 to 399)
+     - 507 to 695 / 367 to 509 / 286 to 402 (release 1.2: 528 to 752 / 388 to 551 / 306 to 444)
    * - ``reg_clk``
      - west, M4
      - 250 MHz (4.0 ns)
      - 100 MHz
-     - 189 to 225 / 135 to 159 / 103 to 122 (release 1.1: 183 to 220 / 131 to 154 / 101 to 118)
+     - 177 to 217 / 127 to 153 / 97 to 118 (release 1.2: 189 to 225 / 135 to 159 / 103 to 122)
 
 The two clocks are asynchronous to each other. The register port's handshake crosses between them through two-flop synchronizers inside the block. The ``clk`` tree runs from the pin down the channel between slices 1 and 2 on M7 and branches in the strip below the slices. The ``reg_clk`` tree is local to the register port at the west end.
 
-The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, for a rising edge, with a sharp edge at the pin and the block's own 5% derates (release 1.2's from the views that ``make handoff`` built after run r33). The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
+The insertion delays are the timing models' clock tree paths from the pin to the earliest and the latest clock pin inside, for a rising edge, with a sharp edge at the pin and the block's own 5% derates (release 1.3's from the views that ``make handoff`` built after run r39). The block's constraints carry a setup uncertainty of 30 ps and a hold uncertainty of 8 ps on both clocks, which must cover the jitter of the clocks that the chip supplies.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low, may be asserted asynchronously and released at any time, and each enters through its own synchronizer, so the chip needs no timing relation between a reset and its clock. Inside the block the wire from each pin to its synchronizer is bounded to one period of its clock (952 ps and 4.0 ns) and has no hold check.
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low, may be asserted asynchronously and released at any time, and each enters through its own synchronizer, so the chip needs no timing relation between a reset and its clock. Inside the block the wire from each pin to its synchronizer is bounded to one period of its clock (952 or 869 ps by grade, and 4.0 ns) and has no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ With ``scan_mode`` high the logic takes the reset pins directly in place of the 
 Port budgets
 ------------
 
-The block assumes the budgets below outside its pins, counted from the mean clock arrival at its registers. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 5 fF. The derivation is in the constraints document.
+The block assumes the budgets below outside its pins, counted from the mean clock arrival at its registers, at both grades. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to carry 5 fF. The derivation is in the constraints document.
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +242,14 @@ and land in ``build/handoff/<revision>/<level>/`` for both levels, ``daroca_eps`
      - Routed netlist with ``VDD`` and ``VSS`` as ports and every cell connected to them, taps, fillers and decaps included.
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics extracted from the routed database with the platform's RC rules.
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - The constraints of each mode, copied from ``constraints/`` when the views are built.
+   * - ``<level>.func_1050.sdc``, ``<level>.func_1150.sdc``, ``<level>.shift.sdc``
+     - The constraints of the mode ``func`` at each grade and of the mode ``shift``, written from ``constraints/`` by ``scripts/grade_sdc.py`` with the grade's ``clk`` period and the slice's port budgets in place.
    * - ``<level>_pins.txt``
      - Pin order, as described under "Outline and pins".
 
 The platform's extraction rules hold one model with no temperature or process variants, so the three SPEF files of a level are the same wire extraction under three names, identical byte for byte. The corners differ only in the cells' and the slices' timing models.
 
-The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (82,454 um2 for the top of release 1.2, 82,001 um2 for release 1.1), not of the outline, which the abstract gives.
+The top's models are written like the slice's. Port drivers are left out, because they name the slow library and would go into every arc. Case analysis is left out too, so the scan paths stay in the models, and the chip's constraints must hold ``scan_mode`` and ``scan_en`` for each mode. Source latency is zero, and the insertion delay is in the clock tree paths. The models keep exceptions that start at a port, the resets' bounds, and leave out those given with ``-to``, the bounds between ``clk`` and ``reg_clk``, so a port path that crosses between the clocks would be modelled tighter than the constraints allow. The area in the models is the area of the cells and macros (83,376 um2 for the top of release 1.3, 82,454 um2 for release 1.2), not of the outline, which the abstract gives.
 
 The constraints source the sign-off command's SDC helper for ``at_mean_arrival``, which names each budget's clock and reference pin. A tool without that helper needs the two lines replaced by plain ``-clock`` options.
 
@@ -258,7 +258,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Both revisions are signed off at both levels. Release 1.2 is commit ``86c4a5b``; one ``make signoff`` on a clean checkout of it (run r33) rebuilt both revisions and ended in SIGNOFF PASS for the slice and the top of each, with flat timing across the hierarchy, the floorplan check and the project's own checks passing. The top's DRC ran on 436 of its 2,178 windows of 10 um and the slice's on 65 of 325, as sign-off draws them; no marker lay beyond the rules that stock blocks break. Release 1.2 differs from release 1.1 (commit ``1877364``, run r28) by the spare cells, which change every layout of both levels, so its views replace release 1.1's; the outlines, pins and pin order are the same. Release 1.0 (commit ``eea206f``, code of ``fef9a6f``, run r24) was the same design in a 696 x 348 um outline. The README, section "Targets and results", gives each target against the runs' figures. The hand-off views are read back, but they are not signed off on their own.
+Both revisions are signed off at both levels at both grades. Release 1.3's layouts are those of commit ``2a14d9d``; run r39 rebuilt both revisions from a clean checkout of it and ended in SIGNOFF PASS for all eight configurations, the 1.15 GHz ones from ``fe8e454``, which gives them their workload at 0.869 ns, on the same build. Flat timing passed at both periods in both revisions, and the floorplan check and the project's own checks passed. The top's DRC ran on 436 of its 2,178 windows and the slice's on 65 of 325, as sign-off draws them, with nothing beyond the stock rules, and LVS passed at both levels. The figures are in the README, section "Targets and results".
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -266,16 +266,19 @@ Known weaknesses
 ----------------
 
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
-- The slices' registers stand 22.7 to 24.4 ps after the top's on average at SS on extracted wires (top 680.9 ps; run r33; release 1.1: 19.5 to 27.5 ps after 637.5 ps). The top's tree stage balances them by delay buffers at the slice clock pins on the placement's estimate of the clock wires, which reads them 4 to 11 ps apart. The specification, section "Clock, power and scan", states this offset as the one chosen; flat timing passes with it (run r28: the result paths out of the slices at +66.5 ps of setup at SS, the packet registers at the slices' edge at +51.2 ps of hold at FF).
+- The top's tree stage aims the slices' registers 22 ps ahead of its own on the placement's estimate of the clock wires, because the extracted wires put them about 23 ps later than that estimate. The lead is a figure measured on releases 1.1 and 1.2, not a balance on extracted wires: in run r39 the slices stand 5.8 ps before to 13.7 ps after the top's registers at SS and up to 22.1 ps after at FF, and flat timing passes with that (result beats +62.8 ps of setup at 0.869 ns, buses into the slices +28.2 ps of hold).
 - An outline is judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. From release 1.2 it reads 4 to 18% above sign-off on the routed tops of releases 1.0 and 1.1, where the slices set the worst drop, and up to 15% below beside the memories (specification, section "Clock, power and scan"). Its solver divides the grid differently from sign-off's, and the flow's extraction gives M8 and M9 0.336 and 0.356 ohm a square where sign-off takes M7's 0.401. The estimate of release 1.1, run again on run r28's global-routed top, read 1.23% and 0.71% where run r26 had recorded 0.64% and 0.42% on its own build; r26's database is gone, so that difference was not traced.
-- The slice's setup margin is +12.3 ps at SS, on the table and packet inputs (``tbl_wdata[9]`` into ``in_wdata[9]``), where release 1.1 had +33.7 ps. The hold buffers on those inputs came out slower when the slice's tree was rebuilt with the spares, and they leave +28.2 ps of hold at FF (release 1.1: +18.0 ps). The top reaches these inputs with far more than the slice's budget (flat timing, paths into the slices).
-- The descriptor buffer's registers hang about 70 ps after the mean clock arrival on release 1.2's tree, so the descriptor inputs came out with +4.3 ps of hold at SS in sign-off and -14.7 ps in flat timing (run r32; release 1.1: +41 ps in sign-off). The closure stage's round at the slow corner puts 26 BUFx2 before their registers' inputs (run r33). It times the slow corner on sign-off's extraction from before the round, so the new buffers' own wires are not in its figures, and sign-off's run decides.
-- The top's ``clk`` insertion delay grew from 465.3 to 738.3 ps (run r28) to 509.4 to 798.7 ps (run r33), with the top's registers 47 ps later on average. The specification, section "Clock, power and scan", names what sets it; the cause of the extra depth was not traced.
+- At 0.869 ns the top keeps +14.5 ps of setup and the slice +21.6 ps (run r38 saw about 20 ps of difference between builds before the repair was set to close every path within reach). The header registers' clock gates are clocked up to 35 ps later for ``hdr_ready`` (+14.2 ps by the project's timer), and the header registers stand within 31.2 ps of the mean, against a limit of 43.45 ps.
+- The slice's port budgets were measured on run r38's builds. On run r39's layout three bounds lie outside them: the table inputs' minimum (47.7 ps, budget 50 ps), ``tbl_done``'s minimum (21.5 ps, budget 30 ps) and ``rst_n``'s maximum (369.8 ps, budget 339 ps). The slice's own sign-off is optimistic there by up to 31 ps; flat timing times those paths on the real wires and passes.
+- Flat timing passes on the paths between registers, which cross the hierarchy, and reports the top's port paths without judging them. Its reference register for the port delays lies among the slices' registers, and it reads the header outputs up to 62 ps shorter than the top's sign-off, which counts port budgets from the mean as a figure (``hdr_data[229]``: -35.2 ps flat, sign-off passes the top with +14.5 ps). The project's path-group report reads port paths the same way as flat timing.
+- The top's global-route repair leaves hold misses under 30 ps to the round after detailed routing, and the closure stage pads the top's input-port paths to 40 ps of hold at FF (271 buffers in run r39), because the estimate before routing read hold up to 60 ps shorter than the extracted wires.
+- The descriptor buffer's registers hang after the mean clock arrival, and its inputs depend on the closure stage's hold rounds on sign-off's extraction from before the rounds, at SS and at FF; the new buffers' own wires are not in those rounds' figures, and sign-off's run decides.
+- The top's ``clk`` tree is deeper than release 1.1's (492.0 to 741.9 ps in run r39, 465.3 to 738.3 ps in release 1.1 and 509.4 to 798.7 ps in release 1.2). The cause is the top's spare flip-flops on the tree, at the spare grid's points away from the other registers (specification, section "Clock, power and scan"). Held off the tree they made the top's registers 44 ps earlier, but the offsets set for the tree as built then missed, so release 1.3 keeps them on it.
 - The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.
-- The ECO revision leaves the top's own layout as the base's. Its DEF is the base's behind a comment line that names the revision, because sign-off refuses a frozen start that is the final layout byte for byte. With that line the frozen check compares every kept aspect of the two DEFs and finds them equal.
-- The revision takes 11 of the stage 2 group's 12 AO21x2 and 11 of its 16 INVx2, so a later change of the length force would have to be built from the group's OR2x2 and AND3x2 or from the grid's cells.
-- The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off, since the base's repair after detailed routing had not yet run. It judges the spares' places only roughly.
+- The ECO revision leaves the top's own layout as the base's: its DEF is the base's byte for byte, which the project's check compares by SHA-256 (``make eco-check-top-layout``). Sign-off refuses a frozen start identical to the final layout, so the top's ECO configurations hold no frozen section.
+- The revision takes 10 of the stage 2 group's 12 AO21x2 and 13 of its 16 INVx2 (3 of the inverters for length bit 5, which the base of release 1.3 drives in its true polarity), so a later change of the length force would have to be built from the group's OR2x2 and AND3x2 or from the grid's cells.
+- The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off in release 1.2, since the base's repair after detailed routing had not yet run; in run r38 it read +9.8 ps at 0.869 ns on an early build. It judges the spares' places only roughly.
 - CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.

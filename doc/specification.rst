@@ -241,7 +241,7 @@ The sixteen clock gates of the header output register take ``hdr_ready`` at thei
 
 Each reorder memory captures its writes at ``wclk`` and launches its reads at ``rclk``. The result beats from the far slices set the top's worst setup, and the latest memory captured its writes about 145 ps after the middle of the memories' range in release 1.2. So where the tree stage's estimate reads a memory's write setup under 30 ps (``REORDER_WRITE_GOAL``) and its write hold leaves room (the shift at FF is taken as 0.6 of that at SS), its ``wclk`` gets BUFx12f delay buffers by up to 40 ps. Its ``rclk`` stays on the copy of the nearest leaf buffer, with the reads.
 
-The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). It was 465.3 to 738.3 ps in release 1.1 (run r28) and 509.4 to 798.7 ps in release 1.2 (run r33). A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. Release 1.2's tree was deeper than release 1.1's (the top's registers 47 ps later) because of the top's spare flip-flops. They stand at the points of the spare pool's grid, away from the other registers, and the tree builder reached out to them: on release 1.2's placement the tree stage's estimate gave a latency of 395 to 749 ps with them on the tree and 327 to 670 ps with them held off (run r38), while the slices' own views had become shallower (308 ps to their latest register at SS, against 322 ps in release 1.1). Release 1.3 keeps the spares on the tree. Held off it and hung on the nearest leaf afterwards, they made the top's registers 44 ps earlier at sign-off, but the header registers then stood 45.8 ps after the mean, over the 5% limit, and ``hdr_ready`` missed by 32 ps (run r38), since the offsets above are set for the tree as it is. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers.
+The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). It was 465.3 to 738.3 ps in release 1.1 (run r28) and 509.4 to 798.7 ps in release 1.2 (run r33), and it is 492.0 to 741.9 ps in release 1.3 (run r39). A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. Release 1.2's tree was deeper than release 1.1's (the top's registers 47 ps later) because of the top's spare flip-flops. They stand at the points of the spare pool's grid, away from the other registers, and the tree builder reached out to them: on release 1.2's placement the tree stage's estimate gave a latency of 395 to 749 ps with them on the tree and 327 to 670 ps with them held off (run r38), while the slices' own views had become shallower (308 ps to their latest register at SS, against 322 ps in release 1.1). Release 1.3 keeps the spares on the tree. Held off it and hung on the nearest leaf afterwards, they made the top's registers 44 ps earlier at sign-off, but the header registers then stood 45.8 ps after the mean, over the 5% limit, and ``hdr_ready`` missed by 32 ps (run r38), since the offsets above are set for the tree as it is. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers.
 
 The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
@@ -331,7 +331,7 @@ The ECO revision adds conditional push entries. Control word bit 20 is a conditi
 
 The skip is decided in stage 2 from bits 24:20 of the selected word and the payload type held in the context. The forced length is what the offset subtraction, the field-insert precompute, stage 3 and the next decode read, so the decode stage still starts from plain registers and a thread that holds for a full completion queue keeps the forced length. The flag and the mask come from the same selected word as the length and the next pointer, from the bank's control register or from the pending-write register when bypassed, so the whole-entry rule of "Table writes" covers them. A skipped entry takes exactly the cycles of an entry of length 0.
 
-At synthesis the patched slice goes from 21,780 to 21,796 cells, from 9,220 to 9,240 registers and from 16,142.8 to 16,151.2 um2. From release 1.2 the layout of the revision is a change of metal and via layers on the base's spare cells (section "Spare cells"). The new control bits take each bank's spare flip-flops, and the selects, the mask select, the skip and the length force take the stage 2 group. Each length bit is cut where the word select ends, and the AND-OR gate that forces it drives the cut net's loads within 15 um of the cut. Loads farther away take a second gate, and an inverter or buffer behind the gate gives its loads farther than 15 um to a spare of the same kind, because the new gate leaves that path no time for a long wire. The revision takes 82 spares: 20 flip-flops, the patch's 54 gates and 8 more for the far loads (5 AND-OR gates and 3 inverters).
+At synthesis the patched slice goes from 21,780 to 21,796 cells, from 9,220 to 9,240 registers and from 16,142.8 to 16,151.2 um2. From release 1.2 the layout of the revision is a change of metal and via layers on the base's spare cells (section "Spare cells"). The new control bits take each bank's spare flip-flops, and the selects, the mask select, the skip and the length force take the stage 2 group. Each length bit is cut where the word select ends, and the AND-OR gate that forces it drives the cut net's loads within 15 um of the cut. Loads farther away take a second gate, and an inverter or buffer behind the gate gives its loads farther than 15 um to a spare of the same kind, because the new gate leaves that path no time for a long wire. Where the cut net carries the inverted bit, the gate forces it to 1. Where it carries the true bit, the gate takes the bit through a spare inverter and forces the complement, and a second inverter gives the loads the true bit again. In release 1.2 every bit was inverted at its cut and the revision took 82 spares: 20 flip-flops, the patch's 54 gates and 8 more for the far loads (5 AND-OR gates and 3 inverters). The base of release 1.3, closed at 0.869 ns, drives bit 5 in its true polarity, and the revision takes 83 spares: 20 flip-flops, the patch's 54 gates, 4 AND-OR gates and 2 inverters for far loads, and 3 inverters around bit 5 (run r39).
 
 Spare cells
 -----------
