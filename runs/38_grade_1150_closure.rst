@@ -67,9 +67,9 @@ bank's gated net, and the revision had stopped at "spare_bank3_000 is not on the
 control register" in builds 1 and 2. Its trial on build 2's global route read the stage 2 path at
 +9.8 ps.
 
-The global route's repair had stopped early at every stage of builds 1 to 6 (its message RSZ-9960:
-the worst path looked out of reach, so fewer steps were taken), and the paths behind the worst were
-left as they were. With the repair going on to every end within reach, the top passed at 0.869 ns
+The global route's repair had stopped early at every stage of builds 1 to 6 (it reported that the
+worst path looked out of reach and took fewer steps), and the paths behind the worst were left as
+they were. With the repair going on to every end within reach, the top passed at 0.869 ns
 with +44.6 ps in build 7, and the noise of about 20 ps between builds, which had moved ``hdr_ready``
 and the result beats in and out of failing, stayed above zero.
 
