@@ -1102,14 +1102,39 @@ module daroca_eps_tb;
     end
   endtask
 
-  // the first word of a commit reaches the slices 11 cycles before its acceptance cycle, and a descriptor
-  // offered in cycle c is popped in cycle c+5, so this lead puts the first of four pops on the acceptance cycle
-  localparam int BURST_LEAD = 6;
+  // the burst's offers lead the commit's first word by the cycles from that word to the acceptance cycle, less
+  // those from an offer to its pop, both as this run measures them on the model, so that the first of four pops
+  // falls on the acceptance cycle (11 and 5 cycles in the present design)
+  longint       first_word_cycle = 0;
+  int           accept_delay = -1;
+  int           pop_delay = -1;
+  int           lead_low = 1000;
+  int           lead_high = -1;
+
+  always @(negedge clk) begin
+    if (model.tbl_wstrobe && model.tbl_word == 4'd0) begin
+      first_word_cycle = cycle;
+    end
+    if (check_core && model.g_slice[0].u_slice.write_valid && model.g_slice[0].u_slice.write_age == 8'd0) begin
+      accept_delay = int'(cycle - first_word_cycle);
+    end
+  end
+
+  function automatic bit pops(int slice);
+    case (slice)
+      0: return model.g_slice[0].u_slice.pop_pending;
+      1: return model.g_slice[1].u_slice.pop_pending;
+      2: return model.g_slice[2].u_slice.pop_pending;
+      default: return model.g_slice[3].u_slice.pop_pending;
+    endcase
+  endfunction
 
   task automatic burst_commit(int burst, int bank, int version, int delay);
     int first;
     int long_walk;
     int short_walk;
+    longint dealt;
+    int lead;
     drain(4000);
 
     // every walk reads bank 0, or bank 2 for a commit into bank 0
@@ -1122,6 +1147,14 @@ module daroca_eps_tb;
     for (int j = 0; j < 16; j++) begin
       offer(((first + j) % 4 == burst) ? short_walk : long_walk, 1);
     end
+    dealt = cycle;
+    while (!pops(first)) begin
+      @(negedge clk);
+      if (cycle - dealt > 200) begin
+        bench_fail("the first dealt walk was never popped");
+      end
+    end
+    pop_delay = int'(cycle - dealt);
     wait_offers_taken(200);
     while (model.active[burst] != 4'd0) begin
       @(negedge clk);
@@ -1135,9 +1168,67 @@ module daroca_eps_tb;
     while (!(model.tbl_wstrobe && model.tbl_word == 4'd0)) begin
       @(negedge clk);
     end
-    wait_cycles(BURST_LEAD);
+    lead = accept_delay + 1 - pop_delay;
+    lead_low = (lead < lead_low) ? lead : lead_low;
+    lead_high = (lead > lead_high) ? lead : lead_high;
+    if (accept_delay < 0 || lead < 0) begin
+      bench_fail("no lead for the burst from the measured latencies");
+    end
+    wait_cycles(lead);
     offer(short_walk, 4);
     host_wait();
+  endtask
+
+  // next-hop commits under lookups of the same next hop in every cycle
+  // the lookups start before the request and stop once the model has written the entry, so each commit meets
+  // them before, in and after its acceptance cycle whatever the latencies of the port and the commit engine
+  task automatic nexthop_under_lookups(int nh, int rounds);
+    int choices [$];
+    int run;
+    int waited;
+    int met;
+    int earlier;
+    int coincident;
+    int later;
+    choices = auto_choices;
+    met = 0;
+    for (int i = 0; i < rounds; i++) begin
+      auto_choices = '{nh};
+      run = 0;
+      waited = 0;
+      while (run < 8) begin
+        @(negedge clk);
+        run = (model.dispatch_valid && int'(model.dispatch_desc.nh_index) == nh) ? run + 1 : 0;
+        waited++;
+        if (waited > 2000) begin
+          bench_fail("lookups of one next hop never ran back to back");
+        end
+      end
+      earlier = model.nh_cover_before;
+      coincident = model.nh_cover_in;
+      later = model.nh_cover_after;
+      put_nexthop(nh, (i % 2 == 0) ? 9 : 2, 1'b1);
+      waited = 0;
+      while (!model.nh_write_valid) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 3000) begin
+          bench_fail("next-hop commit never reached the table");
+        end
+      end
+      while (model.nh_write_valid) begin
+        @(negedge clk);
+      end
+      auto_choices = choices;
+      host_wait();
+      if (model.nh_cover_before > earlier && model.nh_cover_in > coincident && model.nh_cover_after > later) begin
+        met++;
+      end
+    end
+    $display("next-hop commits under lookups of their own entry: %0d of %0d met before, in and after the acceptance cycle", met, rounds);
+    if (met < rounds) begin
+      bench_fail("a next-hop commit under lookups of its own entry missed the acceptance cycle");
+    end
   endtask
 
   task automatic test_commit_accept();
@@ -1167,6 +1258,7 @@ module daroca_eps_tb;
       put_nexthop(3, (i % 3 == 0) ? 2 : 9, i % 4 != 3);
       host_wait();
     end
+    nexthop_under_lookups(3, 4);
 
     // commits into a bank as one slice starts to read it in every cycle
     // a commit that arrives with the fourth walk, which fills the last gap in the reads, writes its data macro about 12 cycles before its control macro
@@ -1243,6 +1335,7 @@ module daroca_eps_tb;
     end
     drain(4000);
     $display("head reads in another bank through the acceptance cycle: %0d runs of 4 cycles", runs_from(head_runs, 4));
+    $display("offers led the commits' first words by %0d to %0d cycles", lead_low, lead_high);
     if (runs_from(head_runs, 4) < 12) begin
       bench_fail("too few commits met a run of head reads");
     end
