@@ -282,5 +282,5 @@ Known weaknesses
 - CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
 - Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
-- The base's bench times the commits that meet packet starts in their acceptance cycle by a calibrated lead of six cycles, so a change of the dispatcher's or the commit engine's timing makes that run fail rather than pass silently. The ECO revision's bench measures both latencies in the run and derives the lead from them.
-- The base's ``commit_accept`` run fails on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, with "next-hop lookups did not meet the acceptance cycle" (run r36). Its next-hop commits land at random points of the traffic, and a lookup counts as after the acceptance cycle only while the write is still pending, so the lookup in that cycle must read the same bank and the next one the same next hop. The base's bench is locked and its design descriptions run the default seed, which passes, so this miss stands. The ECO revision's bench adds next-hop commits under lookups of their own entry in every cycle, and every run of that revision passes on all 30 seeds.
+- The bench times the commits that meet packet starts in their acceptance cycle by a lead that it derives from the dispatcher's and the commit engine's latencies as it measures them in the run (6 cycles on every burst of seeds 1 to 30, run r42), so a change of either timing moves the lead, and the run fails if it has none to take rather than pass silently. Until commit ``cf1b272`` only the ECO revision's bench did so, and the base's took a calibrated lead of six cycles.
+- The random next-hop commits of ``commit_accept`` meet an acceptance cycle only by chance; on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, none did, and the base's bench of release 1.3 fails there with "next-hop lookups did not meet the acceptance cycle" (run r36). From commit ``cf1b272`` both revisions' benches add four next-hop commits under lookups of their own entry in every cycle, which met the acceptance cycle 4 of 4 on each of the 30 seeds, and every run of both revisions passes on all 30 (run r42; ``commit_accept`` also on all 30 in sign-off's simulator).
