@@ -16,13 +16,16 @@ if {![info exists ::env(FLAT_MODE)]} {
         foreach corner $corners {
             set ::env(FLAT_MODE) $mode
             set ::env(FLAT_CORNER) $corner
-            if {[catch {exec [info nameofexecutable] -exit -no_init -threads 8 $script 2>@1} output]} {
-                set failed 1
-            }
+            set session_failed [catch {exec [info nameofexecutable] -exit -no_init -threads 8 $script 2>@1} output]
             foreach line [split $output \n] {
-                if {[string match "flat *" $line]} {
+                if {[string match "flat *" $line] || [string match "port delays: *" $line]} {
                     puts $line
                 }
+            }
+            if {$session_failed} {
+                set last [lsearch -all -inline -not -regexp [split $output \n] {^\s*$}]
+                puts "flat $mode $corner FAIL: [lindex $last end]"
+                set failed 1
             }
         }
     }
@@ -77,8 +80,14 @@ foreach instance $instances {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# port delays from the register that the top's sign-off chose, as sign-off counts them
+source $project/scripts/port_delays.tcl
+::port_delays::read_references [dict get $runs $top]/timing/$mode/$corner
 read_sdc $project/constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]
+if {!$::port_delays::folded} {
+    error "flat timing: no port delay was counted from sign-off's reference register in $mode at $corner"
+}
 
 # the slice's memories carry the same typical-only derates as in its own constraints
 set slice_memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
@@ -86,9 +95,7 @@ set_timing_derate -early -cell_delay 0.90 $slice_memories
 set_timing_derate -late -cell_delay 1.10 $slice_memories
 set_timing_derate -late -cell_check 1.10 $slice_memories
 
-# paths between registers and memories, across the hierarchy; the top's port paths are timed by its
-# sign-off against the mean clock arrival as a figure, which a reference register here cannot give
-# (for hdr_data[229] in run r38, -1.8 ps here against sign-off's +60.7 ps), so they are reported only
+# paths between registers and memories across the hierarchy, and the top's port paths
 proc worst {side from to} {
     set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "inf"}]
@@ -101,8 +108,30 @@ if {$setup eq "inf" || $hold eq "inf"} {
     error "flat timing: no path between registers in $mode at $corner"
 }
 puts [format "flat %-5s %-4s setup_wns_ps %8.1f hold_wns_ps %8.1f between registers" $mode $corner $setup $hold]
-puts [format "flat %-5s %-4s ports setup %8.1f ps hold %8.1f ps, judged by the top's sign-off" $mode $corner \
-    [worst_slack -max] [worst_slack -min]]
+
+# port paths, each side's worst of the three kinds with its ends
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach side {max min} {
+    set best ""
+    foreach {from to} [list $inputs $captures $registers $outputs $inputs $outputs] {
+        set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        if {$best eq "" || $slack < [lindex $best 0]} {
+            set best [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$best eq ""} {
+        error "flat timing: no port path in $mode at $corner"
+    }
+    set port_$side $best
+}
+set port_setup [lindex $port_max 0]
+set port_hold [lindex $port_min 0]
+puts [format "flat %-5s %-4s ports setup %8.1f ps hold %8.1f ps, worst %s -> %s and %s -> %s" $mode $corner \
+    $port_setup $port_hold {*}[lrange $port_max 1 2] {*}[lrange $port_min 1 2]]
 # the worst paths that leave the slices (result beats into the reorder buffer) and that enter them
 # (packet and table buses), which the offset between the slices' registers and the top's sets
 foreach {label pins} {from_slices {u_slice*/res_*} into_slices {u_slice*/pkt_* u_slice*/tbl_*}} {
@@ -121,6 +150,6 @@ report_checks -path_delay max -slack_max 0 -group_path_count 50 -format end -dig
 report_checks -path_delay min -slack_max 0 -group_path_count 50 -format end -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $port_setup < 0 || $port_hold < 0} {
     exit 1
 }

@@ -1,5 +1,6 @@
-# worst setup at SS and hold at FF of each path group, on sign-off's netlists and extracted wires; one
-# session for each level and corner, because several corners in one session mix their clock latencies
+# worst setup at SS and hold at FF of each path group, on sign-off's netlists and extracted wires, with
+# port delays counted as sign-off counts them; one session for each level and corner, because several
+# corners in one session mix their clock latencies
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
@@ -65,8 +66,15 @@ if {$level eq "flat"} {
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# port delays from the register that the level's sign-off chose, as sign-off counts them
+source $project/scripts/port_delays.tcl
+::port_delays::read_references [dict get $runs [expr {$level eq $slice ? $slice : $top}]]/timing/func/$corner
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {!$::port_delays::folded} {
+    error "path groups: no port delay was counted from sign-off's reference register at $corner"
+}
 if {$level eq "flat"} {
     set slice_memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
     set_timing_derate -early -cell_delay 0.90 $slice_memories
@@ -113,6 +121,7 @@ if {$level eq $slice} {
     group "tbl inputs" -from [get_ports tbl_*]
     group "res_ready input" -from [get_ports res_ready]
     group "res outputs" -to [get_ports res_*]
+    group "res_valid" -to [get_ports res_valid]
     group "pkt_ready tbl_done outputs" -to [get_ports {pkt_ready tbl_done}]
 } else {
     set reorder [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *]
@@ -121,6 +130,7 @@ if {$level eq $slice} {
     group "desc_ready output" -to [get_ports desc_ready]
     group "hdr_ready" -from [get_ports hdr_ready]
     group "header outputs" -to [get_ports hdr_*]
+    group "hdr_data\[229\]" -to [get_ports {hdr_data[229]}]
     group "result beats to reorder" -to $reorder
     group "reorder reads" -from $reorder
     group "next-hop memories" -to $nexthop
