@@ -31,9 +31,12 @@ sdc_files = constraints/$(1).func.sdc $(wildcard constraints/$(1).budgets.tcl)
 FLOORPLAN_COMMON := $(addprefix flow/common/,pins.tcl floorplan_util.tcl scan_swap.tcl tapcell.tcl write_def.tcl) $(TOOLS_DIR)/repair_settings.tcl
 PLACE_COMMON := $(addprefix flow/common/,floorplan_util.tcl spares.tcl scan_stitch.tcl repair_placed.tcl report_placed.tcl write_def.tcl)
 CTS_COMMON := $(addprefix flow/common/,floorplan_util.tcl cts_pre.tcl cts_post.tcl) $(TOOLS_DIR)/clock_trunk.tcl
-floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON)
+level_budgets = $(if $(wildcard flow/$(1)/slice_budgets.tcl),flow/$(1)/slice_budgets.tcl $(call sdc_files,$(SLICE_NAME)))
+floorplan_scripts = flow/$(1)/config.mk $(wildcard $(addprefix flow/$(1)/,outline.tcl pins.tcl macros.tcl pdn.tcl)) $(FLOORPLAN_COMMON) \
+	$(call level_budgets,$(1))
 place_scripts = flow/$(1)/config.mk flow/$(1)/scan.tcl flow/$(1)/spares.tcl $(PLACE_COMMON)
-cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) $(call sdc_files,$(1))
+cts_scripts = flow/$(1)/config.mk $(CTS_COMMON) $(wildcard flow/$(1)/clock_balance.tcl) $(call sdc_files,$(1)) \
+	$(call level_budgets,$(1))
 route_scripts = flow/$(1)/config.mk flow/common/eco.tcl $(TOOLS_DIR)/global_route.tcl
 finish_scripts = flow/$(1)/config.mk $(wildcard flow/$(1)/final.tcl) flow/common/write_def.tcl
 
@@ -187,7 +190,8 @@ merge_block_gds = $(KLAYOUT_PYTHON) scripts/gds_merge_block.py --top-gds $(1)/re
 
 SLICE_VIEWS := $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef \
 	$(foreach corner,slow typical fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_$(corner).lib) \
-	$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_clock_slow.txt
+	$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_clock_slow.txt \
+	$(foreach corner,slow fast,$(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_port_slack_$(corner).txt)
 
 $(eval $(call floorplan_stage,$(SLICE_NAME),$(call floorplan_scripts,$(SLICE_NAME))))
 $(eval $(call place_stage,$(SLICE_NAME),$(call place_scripts,$(SLICE_NAME))))
@@ -211,10 +215,12 @@ $(eval $(call finish_stage,$(TOP_NAME),$(call finish_scripts,$(TOP_NAME)),$(BUIL
 SLICE_VIEW_STAGE ?= routed
 slice_view_source = $(if $(filter placed,$(SLICE_VIEW_STAGE)),3_place,6_final)
 slice_view_done = $(if $(filter placed,$(SLICE_VIEW_STAGE)),place,finish)
-$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/$(slice_view_source).odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl $(call sdc_files,$(SLICE_NAME)),$(SLICE_VIEW_STAGE),$(BUILD)/$(SLICE_NAME)/$(slice_view_done).done))
+$(eval $(call content_key,$(BUILD)/$(SLICE_NAME)/abstract.key,$(BUILD)/$(SLICE_NAME)/results/$(slice_view_source).odb flow/$(SLICE_NAME)/config.mk flow/$(SLICE_NAME)/abstract.tcl flow/$(SLICE_NAME)/port_slack.tcl flow/$(SLICE_NAME)/port_groups.tcl scripts/port_delays.tcl $(call sdc_files,$(SLICE_NAME)),$(SLICE_VIEW_STAGE),$(BUILD)/$(SLICE_NAME)/$(slice_view_done).done))
 $(BUILD)/$(SLICE_NAME)/abstract.done: $(BUILD)/$(SLICE_NAME)/abstract.key
 	for corner in slow typical fast; do \
 	  $(call layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner VIEW_SOURCE=$(slice_view_source)) || exit 1; done
+	for corner in slow fast; do \
+	  $(call layout_flow,$(SLICE_NAME),run RUN_SCRIPT=$(CURDIR)/flow/$(SLICE_NAME)/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$$corner CORNERS=$$corner VIEW_SOURCE=$(slice_view_source)) || exit 1; done
 	cp $(patsubst $(BUILD)/$(SLICE_NAME)/%,$(BUILD)/$(SLICE_NAME)/results/%,$(SLICE_VIEWS)) $(BUILD)/$(SLICE_NAME)/
 	touch $@
 $(SLICE_NAME)-abstract: $(BUILD)/$(SLICE_NAME)/abstract.done
@@ -277,17 +283,18 @@ path-groups:
 	  GROUPS_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(GRADE))$(GROUPS_REVISION) \
 	  $(call layout_script,scripts/path_groups.tcl) | tee $(BUILD)/reports/path_groups_$(GRADE)$(GROUPS_REVISION).txt
 
-# the slice's port delays from flat timing of a sign-off run of both levels (BUDGET_GRADE, default
-# the 1.15 GHz grade's), widened to the committed ones and written for the slice's constraints
-BUDGET_GRADE ?= 1150
+# the slice's port delays from flat timing of the sign-off runs of both levels at both grades, in both
+# modes, against the committed budgets; it fails on a bound outside them, and writes an envelope of the
+# committed budgets and the measured bounds with a margin of BUDGET_MARGIN ps for the next layout
+BUDGET_MARGIN ?= 10
 BUDGET_SOURCE ?= the sign-off runs in $(BUILD)/signoff
 slice-budgets:
 	@mkdir -p $(BUILD)/reports
-	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(BUDGET_GRADE)) BUDGET_OUTPUT=$(CURDIR)/$(BUILD)/reports/slice_budgets.txt \
-	  BUDGET_SOURCE="$(BUDGET_SOURCE)" BUDGET_PREVIOUS=$(CURDIR)/constraints/$(SLICE_NAME).budgets.tcl \
-	  BUDGET_RUN_$(SLICE_NAME)=$(CURDIR)/$(BUILD)/signoff/$(SLICE_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
-	  BUDGET_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
-	  $(call layout_script,scripts/slice_budgets.tcl)
+	BUDGET_GRADES="$(GRADES)" $(foreach grade,$(GRADES),BUDGET_PERIOD_$(grade)=$(CLK_PERIOD_PS_$(grade)) \
+	  $(foreach level,$(SLICE_NAME) $(TOP_NAME),BUDGET_RUN_$(level)_$(grade)=$(CURDIR)/$(BUILD)/signoff/$(level)$(call grade_suffix,$(grade)))) \
+	  BUDGET_MARGIN=$(BUDGET_MARGIN) BUDGET_OUTPUT=$(CURDIR)/$(BUILD)/reports/slice_budgets.tcl BUDGET_SOURCE="$(BUDGET_SOURCE)" \
+	  $(call layout_script,scripts/slice_budgets.tcl) > $(BUILD)/reports/slice_budgets.txt 2>&1; \
+	  status=$$?; grep -E '^(budget|slice budgets|FAIL)' $(BUILD)/reports/slice_budgets.txt; exit $$status
 
 # both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean
@@ -301,6 +308,7 @@ signoff: clean
 	  $(MAKE) --no-print-directory flat-timing-$$grade || status=1; \
 	  $(MAKE) --no-print-directory flat-timing-$$grade-eco || status=1; \
 	done; \
+	$(MAKE) --no-print-directory slice-budgets || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-check-scan || status=1; \

@@ -36,6 +36,8 @@ set_input_delay {*}$outside -min $pkt_in_min [get_ports {pkt_valid pkt_head[*] p
 set_input_delay {*}$outside -min $tbl_in_min [get_ports {tbl_wstrobe tbl_word[*] tbl_wdata[*] tbl_commit tbl_addr[*]}]
 set_input_delay {*}$outside -min $res_ready_in_min [get_ports res_ready]
 set_input_delay {*}$outside -min $rst_in_min [get_ports rst_n]
+# rst_n reaches the slice through the top's reset bypass, after the top's own shift budget
+set_input_delay {*}$outside -max $rst_in_shift_max [get_ports rst_n]
 set_input_delay {*}$outside -min $scan_in_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min $pkt_ready_out_min [get_ports pkt_ready]
 set_output_delay {*}$outside -min $res_out_min [get_ports {res_valid res_slot[*] res_last res_len[*] res_error[*] res_tc[*] res_payload_type[*] res_data[*] res_credit}]

@@ -1,112 +1,152 @@
 # the slice's port delays as its four instances need them: for each pin, the delay at which the
 # slice's own timing reads the slack that flat timing reads at the worst instance, the setup slack at
-# SS for the longest delays and the hold slack at FF for the shortest; one session for each level
-# and corner, because several corners in one session mix their clock latencies
+# SS for the longest delays and the hold slack at FF for the shortest, at each grade in both modes;
+# one session for each level, corner, mode and grade, because several corners in one session mix
+# their clock latencies. Port delays count as sign-off counts them (scripts/port_delays.tcl).
 
 set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 set top daroca_eps
 set slice eps_slice
 set instances {u_slice0 u_slice1 u_slice2 u_slice3}
-set groups {
-    pkt_in {pkt_valid pkt_head[*] pkt_slot[*] pkt_payload_type[*] pkt_ttl[*] pkt_tc[*] pkt_entropy[*] pkt_error[*]}
-    pkt_ready_out {pkt_ready}
-    res_out {res_valid res_slot[*] res_last res_len[*] res_error[*] res_tc[*] res_payload_type[*] res_data[*] res_credit}
-    res_ready_in {res_ready}
-    tbl_in {tbl_wstrobe tbl_word[*] tbl_wdata[*] tbl_commit tbl_addr[*]}
-    tbl_done_out {tbl_done}
-    rst_in {rst_n}
-    scan_in {scan_in[*]}
-}
-# kept beyond the measured bound, for the layout changes between the run measured and the next
-set margin 10
+source $project/flow/eps_slice/port_groups.tcl
+# the mode shift gives every port a maximum of 4,000 ps and the functional minimums
+set shift_max 4000
 
 if {![info exists ::env(BUDGET_LEVEL)]} {
     set slacks [dict create]
-    foreach level {slice flat} {
-        foreach corner {SS FF} {
-            set ::env(BUDGET_LEVEL) $level
-            set ::env(BUDGET_CORNER) $corner
-            if {[catch {exec [info nameofexecutable] -exit -no_init -threads 8 $script 2>@1} log]} {
-                puts "FAIL slice budgets $level $corner: [lindex [split $log \n] end]"
-                exit 1
-            }
-            foreach line [split $log \n] {
-                if {[lindex $line 0] eq "slack"} {
-                    lassign $line - instance pin value
-                    dict set slacks $level,$corner,$instance,$pin $value
+    foreach grade $::env(BUDGET_GRADES) {
+        foreach mode {func shift} {
+            foreach level {slice flat} {
+                foreach corner {SS FF} {
+                    set ::env(BUDGET_GRADE) $grade
+                    set ::env(BUDGET_MODE) $mode
+                    set ::env(BUDGET_LEVEL) $level
+                    set ::env(BUDGET_CORNER) $corner
+                    set ::env(CLK_PERIOD_PS) $::env(BUDGET_PERIOD_$grade)
+                    if {[catch {exec [info nameofexecutable] -exit -no_init -threads 8 $script 2>@1} log]} {
+                        puts "FAIL slice budgets $grade $mode $level $corner: [lindex [split [string trim $log] \n] end]"
+                        exit 1
+                    }
+                    set count 0
+                    foreach line [split $log \n] {
+                        if {[lindex $line 0] eq "slack"} {
+                            lassign $line - instance pin value
+                            dict set slacks $grade,$mode,$level,$corner,$instance,$pin $value
+                            incr count
+                        }
+                    }
+                    if {!$count} {
+                        puts "FAIL slice budgets $grade $mode $level $corner: no slack read"
+                        exit 1
+                    }
                 }
             }
         }
     }
 
-    # the budgets of a layout measured before, which the new ones may widen but not narrow, so that they
-    # stay the envelope over every layout measured
-    set previous [dict create]
-    if {[info exists ::env(BUDGET_PREVIOUS)] && $::env(BUDGET_PREVIOUS) ne ""} {
-        set channel [open $::env(BUDGET_PREVIOUS)]
-        foreach line [split [read $channel] \n] {
-            if {[regexp {^set (\S+) (\S+)$} $line -> name value]} {
-                dict set previous $name $value
-            }
+    # the committed budgets, which the measured bounds must lie within
+    set committed [dict create]
+    set channel [open $project/constraints/$slice.budgets.tcl]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set (\S+) (\S+)$} $line -> name value]} {
+            dict set committed $name $value
         }
-        close $channel
     }
+    close $channel
 
+    set outside 0
     set lines {}
-    foreach {group ports} $groups {
+    set proposals [dict create]
+    set shift_proposals [dict create]
+    foreach {group ports} $::slice_port_groups {
+        set names [regsub -all {\[\*\]} $ports {}]
         foreach corner {SS FF} {
-            set worst ""
-            set worst_at ""
-            set count 0
-            dict for {key flat} $slacks {
-                lassign [split $key ,] level key_corner instance pin
-                if {$level ne "flat" || $key_corner ne $corner} continue
-                set port [regsub {\[.*} $pin {}]
-                if {[lsearch -exact [regsub -all {\[\*\]} $ports {}] $port] < 0} continue
-                if {![dict exists $slacks slice,$corner,-,$pin]} {
-                    puts "FAIL slice budgets: $pin has a flat slack and none of its own"
+            set side [expr {$corner eq "SS" ? "max" : "min"}]
+            set name ${group}_$side
+            if {![dict exists $committed $name]} {
+                puts "FAIL slice budgets: no committed $name"
+                exit 1
+            }
+            set proposal ""
+            foreach mode {func shift} {
+                set budget [dict get $committed $name]
+                if {$mode eq "shift" && $side eq "max"} {
+                    set budget [expr {[dict exists $committed ${group}_shift_max] ? [dict get $committed ${group}_shift_max] : $shift_max}]
+                }
+                set worst ""
+                set worst_at ""
+                set count 0
+                dict for {key flat} $slacks {
+                    lassign [split $key ,] grade key_mode level key_corner instance pin
+                    if {$level ne "flat" || $key_mode ne $mode || $key_corner ne $corner} continue
+                    if {[lsearch -exact $names [regsub {\[.*} $pin {}]] < 0} continue
+                    set own_key $grade,$mode,slice,$corner,-,$pin
+                    if {![dict exists $slacks $own_key]} {
+                        puts "FAIL slice budgets: $pin has a flat slack and none of its own in $mode at $grade"
+                        exit 1
+                    }
+                    set own [dict get $slacks $own_key]
+                    # setup slack falls one for one with the delay, hold slack rises with it
+                    set delay [expr {$side eq "max" ? $own - $flat : $flat - $own}]
+                    if {$worst eq "" || ($side eq "max" && $delay > $worst) || ($side eq "min" && $delay < $worst)} {
+                        set worst $delay
+                        set worst_at "$instance/$pin at $grade"
+                    }
+                    incr count
+                }
+                if {!$count} {
+                    puts "FAIL slice budgets: no pin of $group in $mode at $corner"
                     exit 1
                 }
-                set own [dict get $slacks slice,$corner,-,$pin]
-                # setup slack falls one for one with the delay, hold slack rises with it
-                set delay [expr {$corner eq "SS" ? $own - $flat : $flat - $own}]
-                if {$worst eq "" || ($corner eq "SS" && $delay > $worst) || ($corner eq "FF" && $delay < $worst)} {
-                    set worst $delay
-                    set worst_at "$instance/$pin"
+                set beyond [expr {$side eq "max" ? $worst - $budget : $budget - $worst}]
+                set verdict [expr {$beyond > 0 ? [format "OUTSIDE by %.1f ps" $beyond] : [format "inside by %.1f ps" [expr {-$beyond}]]}]
+                if {$beyond > 0} {
+                    incr outside
                 }
-                incr count
+                puts [format "budget %-18s %-5s %5d ps, measured %7.1f ps at %s (%d pins), %s" $name $mode $budget \
+                    $worst $worst_at $count $verdict]
+                set margin $::env(BUDGET_MARGIN)
+                set bound [expr {$side eq "max" ? int(ceil($worst + $margin)) : max(0, int(floor($worst - $margin)))}]
+                if {$mode eq "shift" && $side eq "max"} {
+                    if {[dict exists $committed ${group}_shift_max]} {
+                        dict set shift_proposals ${group}_shift_max [expr {max($bound, $budget)}]
+                    }
+                    continue
+                }
+                set proposal [expr {$proposal eq "" ? $bound : ($side eq "max" ? max($proposal, $bound) : min($proposal, $bound))}]
             }
-            if {!$count} {
-                puts "FAIL slice budgets: no pin of $group at $corner"
-                exit 1
+            set before [dict get $committed $name]
+            dict set proposals $name [expr {$side eq "max" ? max($proposal, $before) : min($proposal, $before)}]
+        }
+    }
+    foreach name [dict keys $committed] {
+        foreach table {proposals shift_proposals} {
+            if {[dict exists [set $table] $name]} {
+                lappend lines "set $name [dict get [set $table] $name]"
             }
-            if {$corner eq "SS"} {
-                set bound [expr {int(ceil($worst + $margin))}]
-            } else {
-                set bound [expr {max(0, int(floor($worst - $margin)))}]
-            }
-            set name ${group}_[expr {$corner eq "SS" ? "max" : "min"}]
-            if {[dict exists $previous $name]} {
-                set before [dict get $previous $name]
-                set bound [expr {$corner eq "SS" ? max($bound, $before) : min($bound, $before)}]
-            }
-            puts [format "budget %-18s %5d ps (measured %.1f ps at %s, %d pins)" $name $bound $worst $worst_at $count]
-            lappend lines "set $name $bound"
         }
     }
 
+    # an envelope of the committed budgets and these bounds with the margin, for the next layout
     set channel [open $::env(BUDGET_OUTPUT) w]
     puts $channel "# generated by scripts/slice_budgets.tcl from $::env(BUDGET_SOURCE): ps from the mean clock"
-    puts $channel "# arrival at the slice's registers, the measured bound and $margin ps beyond it, widened to the"
-    puts $channel "# budgets of the layouts measured before"
+    puts $channel "# arrival at the slice's registers, the measured bound and $::env(BUDGET_MARGIN) ps beyond it, widened to the"
+    puts $channel "# committed budgets"
     puts $channel [join $lines \n]
     close $channel
+    if {$outside} {
+        puts "slice budgets: $outside bounds outside the committed budgets"
+        exit 1
+    }
+    puts "slice budgets: every bound within the committed budgets"
     exit 0
 }
 
 set level $::env(BUDGET_LEVEL)
 set corner $::env(BUDGET_CORNER)
+set mode $::env(BUDGET_MODE)
+set grade $::env(BUDGET_GRADE)
 set platform /opt/orfs/flow/platforms/asap7
 foreach flavor {LVT RVT SLVT} {
     foreach kind {AO INVBUF OA SEQ SIMPLE} {
@@ -117,58 +157,50 @@ foreach memory {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_64x64
     read_liberty $platform/lib/NLDM/$memory.lib
 }
 
+set slice_run $::env(BUDGET_RUN_${slice}_$grade)
+set top_run $::env(BUDGET_RUN_${top}_$grade)
 set ::clock_tree_built 1
+source $project/scripts/port_delays.tcl
 if {$level eq "flat"} {
-    read_verilog $::env(BUDGET_RUN_$slice)/layout/final.v
-    read_verilog $::env(BUDGET_RUN_$top)/layout/final.v
+    read_verilog $slice_run/layout/final.v
+    read_verilog $top_run/layout/final.v
     link_design -hier $top
-    read_spef $::env(BUDGET_RUN_$top)/parasitics/$corner.spef
+    read_spef $top_run/parasitics/$corner.spef
     foreach instance $instances {
-        read_spef -path $instance $::env(BUDGET_RUN_$slice)/parasitics/$corner.spef
+        read_spef -path $instance $slice_run/parasitics/$corner.spef
     }
     set_propagated_clock [all_clocks]
-    read_sdc $project/constraints/$top.func.sdc
+    ::port_delays::read_references $top_run/timing/$mode/$corner
+    read_sdc $project/constraints/$top.$mode.sdc
     set_propagated_clock [all_clocks]
     set slice_memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
     set_timing_derate -early -cell_delay 0.90 $slice_memories
     set_timing_derate -late -cell_delay 1.10 $slice_memories
     set_timing_derate -late -cell_check 1.10 $slice_memories
 } else {
-    read_verilog $::env(BUDGET_RUN_$slice)/layout/final.v
+    read_verilog $slice_run/layout/final.v
     link_design $slice
-    read_spef $::env(BUDGET_RUN_$slice)/parasitics/$corner.spef
+    read_spef $slice_run/parasitics/$corner.spef
     set_propagated_clock [all_clocks]
-    read_sdc $project/constraints/$slice.func.sdc
+    ::port_delays::read_references $slice_run/timing/$mode/$corner
+    read_sdc $project/constraints/$slice.$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
-set property [expr {$corner eq "SS" ? "slack_max" : "slack_min"}]
-foreach {group ports} $groups {
-    if {$level eq "flat"} {
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+if {$level eq "flat"} {
+    foreach {group ports} $::slice_port_groups {
         foreach instance $instances {
             foreach pin [get_pins [lmap port $ports {string cat $instance/ $port}]] {
-                set value [get_property $pin $property]
+                set value [get_property $pin slack_$side]
                 if {$value ne "" && abs($value) < 1e6} {
                     puts "slack $instance [lindex [split [get_full_name $pin] /] end] $value"
                 }
             }
         }
-    } else {
-        # the slice's own slack with every delay of the group at zero
-        set outside [at_mean_arrival clk]
-        set targets [get_ports $ports]
-        if {[string match *_in $group]} {
-            set_input_delay {*}$outside -max 0 $targets
-            set_input_delay {*}$outside -min 0 $targets
-        } else {
-            set_output_delay {*}$outside -max 0 $targets
-            set_output_delay {*}$outside -min 0 $targets
-        }
-        foreach port $targets {
-            set value [get_property $port $property]
-            if {$value ne "" && abs($value) < 1e6} {
-                puts "slack - [get_full_name $port] $value"
-            }
-        }
+    }
+} else {
+    foreach {group port value} [zero_delay_slacks $side] {
+        puts "slack - $port $value"
     }
 }

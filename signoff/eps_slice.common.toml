@@ -73,7 +73,7 @@ output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# in shift the top delivers the functional mode's shortest delays
+# in shift the top delivers the functional mode's shortest delays, and rst_n after its reset bypass
 [[timing.port]]
 name = ["res_ready"]
 modes = ["shift"]
@@ -107,7 +107,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.080, 4.0]
+input_ns = [0.080, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -117,6 +117,11 @@ if {[info exists ::env(FREE_SCAN_MODE)] && $::env(FREE_SCAN_MODE)} {
     set_false_path -setup -from [get_ports scan_mode]
 }
 
+# a level's own requirements beyond its constraints, for the layout alone
+if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
+    source $::env(LEVEL_BUDGETS_TCL)
+}
+
 # the trunk keeps to the top layers, through the router's own hook
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(CLOCK_TRUNK_TCL)]} {
     source $::env(CLOCK_TRUNK_TCL)

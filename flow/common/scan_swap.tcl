@@ -42,3 +42,9 @@ puts "scan swap: $swapped flip-flops now SDFH"
 if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
     source $::env(REPAIR_SETTINGS_TCL)
 }
+
+# a level's own requirements beyond its constraints, for the layout alone, set from the floorplan on
+# so that placement times them too; the tree stage sets them again after it reads the constraints
+if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
+    source $::env(LEVEL_BUDGETS_TCL)
+}

@@ -57,6 +57,9 @@ export HEADER_GATE_LIMIT = 35
 export REORDER_WRITE_GOAL = 30
 export HOLD_PORT_NETS = 1
 export LEVEL_SDC = $(SDC_FILE)
+# the slice's budgets as requirements at its pins, kept 5 ps inside them
+export LEVEL_BUDGETS_TCL = $(LEVEL_DIR)/slice_budgets.tcl
+export SLICE_BUDGET_GUARD = 5
 export HOLD_SLACK_MARGIN = 15
 # the global route's estimate read hold at the header outputs and the reorder memories' data up to
 # 60 ps shorter than the extracted wires, and its repair hung up to five buffers on paths that
