@@ -289,6 +289,32 @@ slice-budgets:
 	  BUDGET_RUN_$(TOP_NAME)=$(CURDIR)/$(BUILD)/signoff/$(TOP_NAME)$(call grade_suffix,$(BUDGET_GRADE)) \
 	  $(call layout_script,scripts/slice_budgets.tcl)
 
+# power of each level on the workload, split by part of the design, from the sign-off runs of a grade
+# (POWER_GRADE) and the build that they judged (POWER_BUILD); POWER_RUN_<level> names another run
+POWER_GRADE ?= 1150
+POWER_BUILD ?= $(BUILD)
+typical_cells = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(1)_$(2)_TT_nldm_*.lib*))
+TYPICAL_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,$(call typical_cells,$(kind),$(vt))))
+power_run = $(or $(POWER_RUN_$(1)),$(POWER_BUILD)/signoff/$(1)$(call grade_suffix,$(POWER_GRADE)))
+POWER_REPORT := $(BUILD)/power/power_breakdown_$(POWER_GRADE).txt
+power_split = $(PYTHON) scripts/power_breakdown.py --level $(1) --power $(BUILD)/power/$(1).tsv --run $(call power_run,$(1)) \
+	--synth $(POWER_BUILD)/$(1)/synth.v --def $(POWER_BUILD)/$(1)/final.def \
+	--limits signoff/$(1)$(call grade_suffix,$(POWER_GRADE)).limits.toml --cells $(TYPICAL_CELL_LIBS) $(SLICE_MEMORY_LIBS) $(TOP_MEMORY_LIBS)
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	POWER_RUN=$(call power_run,$(SLICE_NAME)) POWER_LEVEL=$(SLICE_NAME) POWER_OUTPUT=$(BUILD)/power/$(SLICE_NAME).tsv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/power_breakdown.tcl) > $(BUILD)/power/$(SLICE_NAME).log 2>&1 \
+	  || { tail -20 $(BUILD)/power/$(SLICE_NAME).log; exit 1; }
+	POWER_RUN=$(call power_run,$(TOP_NAME)) POWER_LEVEL=$(TOP_NAME) POWER_OUTPUT=$(BUILD)/power/$(TOP_NAME).tsv \
+	  POWER_SLICE_LIB=$(POWER_BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_typical.lib POWER_SLICE_LEF=$(POWER_BUILD)/$(SLICE_NAME)/$(SLICE_NAME).lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/power_breakdown.tcl) > $(BUILD)/power/$(TOP_NAME).log 2>&1 \
+	  || { tail -20 $(BUILD)/power/$(TOP_NAME).log; exit 1; }
+	$(call power_split,$(SLICE_NAME)) > $(POWER_REPORT)
+	$(call power_split,$(TOP_NAME)) --slice-lib $(POWER_BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_typical.lib \
+	  --slice-run $(call power_run,$(SLICE_NAME)) >> $(POWER_REPORT)
+	cat $(POWER_REPORT)
+
 # both revisions from a clean build: the base, then the ECO revision on the base's routed slice
 signoff: clean
 	$(MAKE) --no-print-directory finish
