@@ -280,10 +280,17 @@ for part in [part for part in ORDER if part in rows] + sorted(set(rows) - set(OR
     split = "" if values[4] else f"{values[1]:>9.3f} {values[2]:>9.3f} {values[3]:>8.3f}"
     print(f"  {part:<42} {values[0] or '':>6} {split:>28} {total_of(values):>9.3f} {100 * total_of(values) / total:>5.1f}%")
 print(f"  {'sum':<42} {'':>6} {'':>28} {total:>9.3f}")
-if "power_mw" in figures:
-    print(f"  sign-off power_mw {figures['power_mw']:.3f}, difference {total - figures['power_mw']:+.3f} mW")
-else:
+# a top's run counts each slice at its own run's power only where that run was whole
+slices = total_of(rows["slices, each at its own run's power"]) if args.slice_run else 0.0
+if slices:
+    print(f"  {'sum without the slices':<42} {'':>6} {'':>28} {total - slices:>9.3f}")
+if "power_mw" not in figures:
     print(f"  sign-off power_mw: not in {args.run}/report.json")
+elif slices:
+    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {total - figures['power_mw']:+.3f} mW from it, "
+          f"the sum without the slices {total - slices - figures['power_mw']:+.3f} mW")
+else:
+    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {total - figures['power_mw']:+.3f} mW from it")
 print(f"  of the spares, their flip-flops' clock pins {spare_clock_pins:.3f} mW")
 
 print(f"combinational logic by unit: {len(kept_logic)} synthesized cells kept, {agree} of them in the same units' cones in the synthesized netlist")
