@@ -299,7 +299,8 @@ power_run = $(or $(POWER_RUN_$(1)),$(POWER_BUILD)/signoff/$(1)$(call grade_suffi
 POWER_REPORT := $(BUILD)/power/power_breakdown_$(POWER_GRADE).txt
 power_split = $(PYTHON) scripts/power_breakdown.py --level $(1) --power $(BUILD)/power/$(1).tsv --run $(call power_run,$(1)) \
 	--synth $(POWER_BUILD)/$(1)/synth.v --def $(POWER_BUILD)/$(1)/final.def \
-	--limits signoff/$(1)$(call grade_suffix,$(POWER_GRADE)).limits.toml --cells $(TYPICAL_CELL_LIBS) $(SLICE_MEMORY_LIBS) $(TOP_MEMORY_LIBS)
+	--limits signoff/$(1)$(call grade_suffix,$(POWER_GRADE)).limits.toml --cells $(TYPICAL_CELL_LIBS) $(SLICE_MEMORY_LIBS) $(TOP_MEMORY_LIBS) \
+	--layout-report $(POWER_BUILD)/signoff/$(1)$(call grade_suffix,$(POWER_GRADE))/report.json
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(BUILD)/power

@@ -56,12 +56,14 @@ parser.add_argument("--limits", required=True, help="limits that hold power.macr
 parser.add_argument("--cells", nargs="+", required=True, help="Liberty of the cells and memories")
 parser.add_argument("--slice-lib", help="the slice's view, at the top")
 parser.add_argument("--slice-run", help="the slice's sign-off run, at the top")
+parser.add_argument("--layout-report", help="a whole run's report.json, for the figures that a run of power alone lacks")
 args = parser.parse_args()
 
 directions, sequential = liberty_cells(args.cells)
 if args.slice_lib:
     directions.update(liberty_cells([args.slice_lib])[0])
-figures = json.load(open(f"{args.run}/report.json"))["figures"]
+figures = json.load(open(args.layout_report))["figures"] if args.layout_report else {}
+figures.update(json.load(open(f"{args.run}/report.json"))["figures"])
 macro_mw = tomllib.load(open(args.limits, "rb"))["power"]["macro_mw"]
 
 
