@@ -286,13 +286,17 @@ print(f"  {'sum':<42} {'':>6} {'':>28} {total:>9.3f}")
 slices = total_of(rows["slices, each at its own run's power"]) if args.slice_run else 0.0
 if slices:
     print(f"  {'sum without the slices':<42} {'':>6} {'':>28} {total - slices:>9.3f}")
+def difference(value):
+    return f"{round(value - figures['power_mw'], 3) + 0.0:+.3f} mW"
+
+
 if "power_mw" not in figures:
     print(f"  sign-off power_mw: not in {args.run}/report.json")
 elif slices:
-    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {total - figures['power_mw']:+.3f} mW from it, "
-          f"the sum without the slices {total - slices - figures['power_mw']:+.3f} mW")
+    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {difference(total)} from it, "
+          f"the sum without the slices {difference(total - slices)}")
 else:
-    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {total - figures['power_mw']:+.3f} mW from it")
+    print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {difference(total)} from it")
 print(f"  of the spares, their flip-flops' clock pins {spare_clock_pins:.3f} mW")
 
 print(f"combinational logic by unit: {len(kept_logic)} synthesized cells kept, {agree} of them in the same units' cones in the synthesized netlist")
