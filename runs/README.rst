@@ -408,6 +408,16 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - not recorded
+   * - ``r44``
+     - both, 1.15 GHz
+     - power breakdown (``make power-breakdown``) of a clean build of ``2afc6da`` on its 1.15 GHz sign-off runs: slice 93.443 mW, which the split matches; top 150.785 mW without its slices and 524.557 mW with them, the split 0.070 mW above
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - slice 5,574, top 5,126
 
 ``r39`` is the run of record of release 1.3: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
+``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
 ``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
