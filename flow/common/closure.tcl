@@ -51,6 +51,7 @@ rewrite_references $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_c
 load_design 5_route_router.odb 5_route_closure.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
+level_budgets
 foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $::env(CLOSURE_SPEF_DIR)/$name.spef
 }

@@ -41,6 +41,7 @@ if {$step eq "pick"} {
     rewrite_references $::env(RESULTS_DIR)/5_route.sdc $sdc [dict create slow $corner fast $corner] 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    level_budgets
     set side [dict get {slow max fast min} $corner]
     set out [open $::env(CLOSURE_REFERENCE_DIR)/check_$corner.txt w]
     puts $out [list slack [worst_slack -$side]]

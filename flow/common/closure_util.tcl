@@ -71,3 +71,12 @@ proc worst_paths {side count} {
     }
     lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]
 }
+
+# a level's own requirements beyond its constraints, both sides: the tree stage's SDC holds the
+# maximums, and the minimums are timed from here on
+proc level_budgets {} {
+    if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
+        set ::slice_budget_sides {max min}
+        uplevel #0 [list source $::env(LEVEL_BUDGETS_TCL)]
+    }
+}

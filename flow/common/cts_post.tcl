@@ -119,6 +119,7 @@ if {[info exists ::env(FREE_SCAN_MODE)] && $::env(FREE_SCAN_MODE)} {
 
 # a level's own requirements beyond its constraints, for the layout alone
 if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
+    set ::slice_budget_sides max
     source $::env(LEVEL_BUDGETS_TCL)
 }
 

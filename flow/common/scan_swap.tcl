@@ -46,5 +46,6 @@ if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
 # a level's own requirements beyond its constraints, for the layout alone, set from the floorplan on
 # so that placement times them too; the tree stage sets them again after it reads the constraints
 if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
+    set ::slice_budget_sides max
     source $::env(LEVEL_BUDGETS_TCL)
 }

@@ -28,12 +28,17 @@ set hold_slacks [read_port_slacks $::env(SLICE_VIEWS_DIR)/eps_slice_port_slack_f
 
 # kept inside each budget, for the models' and the estimates' error against flat timing
 set guard $::env(SLICE_BUDGET_GUARD)
+# the maximums from the floorplan on; the minimums in the closure stage alone, on sign-off's wires,
+# because the earlier hold repairs keep a margin of 15 ps on every check and so padded thousands of
+# short result paths that the minimums do not ask for
+set sides [expr {[info exists ::slice_budget_sides] ? $::slice_budget_sides : {max min}}]
 set period [get_property [get_clocks clk] period]
 set instances [get_cells -filter "ref_name == eps_slice" *]
 set count 0
 foreach instance $instances {
     set name [get_full_name $instance]
     foreach {slacks side} [list $setup_slacks max $hold_slacks min] {
+        if {$side ni $sides} continue
         dict for {port entry} $slacks {
             lassign $entry group own
             set pin [get_pins -quiet $name/$port]
@@ -55,4 +60,4 @@ foreach instance $instances {
         }
     }
 }
-puts "slice budgets: $count path delays at the pins of [llength $instances] slices, $guard ps inside the budgets"
+puts "slice budgets: $count path delays ([join $sides " and "]) at the pins of [llength $instances] slices, $guard ps inside the budgets"
