@@ -63,6 +63,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# the flow's list of cells kept out holds here as in its own stages; without it the round's hold
+# repair took the weak delay cells, two of which broke the slew limit on their new wires
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
