@@ -68,12 +68,11 @@ Slice budgets
 -------------
 
 A signal between the top and a slice leaves a register at one end, crosses the strip and is captured
-by a register at the other end in one cycle. The slice's share of that cycle is set by the top's
-layout: each port delay is the delay at which the slice's own timing reads the slack that flat timing
-reads at that pin of the worst of the four instances, plus 10 ps, and no budget narrows from one
-measured layout to the next. ``scripts/slice_budgets.tcl`` (``make slice-budgets``) writes them to
-``constraints/eps_slice.budgets.tcl``, which both grades read. The values of release 1.3, measured on
-the layouts of run r38, count from the mean clock arrival at the slice's registers:
+by a register at the other end in one cycle. The budgets in ``constraints/eps_slice.budgets.tcl``
+split that cycle, and both grades read them. They count from the mean clock arrival at the slice's
+registers, and were first measured on the layouts of run r38: each is the delay at which the slice's
+own timing reads the slack that flat timing reads at that pin of the worst of the four instances,
+10 ps beyond it.
 
 ============================================== ========== ============ ============
 Ports                                          Direction  Outside max  Outside min
@@ -87,12 +86,50 @@ Ports                                          Direction  Outside max  Outside m
 ``pkt_ready``                                  out        540          25
 ``tbl_done``                                   out        475          30
 ``scan_en``, ``scan_mode``, ``scan_out``       in and out 680          0
-every port in ``shift``                        in and out 4,000        as ``func``
+``rst_n`` in ``shift``                         in         5,000        80
+every other port in ``shift``                  in and out 4,000        as ``func``
 ============================================== ========== ============ ============
 
-The minimum delays are what the shortest instance delivers, so the slice pads none of its inputs for
-hold. Where a bus is short, the top's hold repair pads it against the slice's timing model, which
-states the slice's own hold need at each pin. The slice's flow leaves ``scan_mode`` free after the
-clock tree, as it does ``scan_en``, so that the reset bypasses from ``rst_n`` are as fast as the
-functional reset: the slice's timing views carry no case analysis, and the top times those arcs in
-the mode ``func`` too.
+The budgets are a contract that the top's flow keeps. The slice's abstract stage writes the slice's
+own slack at each port with every port delay at zero (``flow/eps_slice/port_slack.tcl``), setup at
+the slow corner and hold at the fast one, on the wires and constraints of its timing views. A port
+delay moves that slack one for one, so the top-side delay at a pin is the slack that the model reads
+there less this own slack. From the floorplan on, the top's flow (``flow/daroca_eps/slice_budgets.tcl``)
+sets at each pin of each instance a ``set_max_delay`` of the period less the own setup slack plus the
+maximum budget, and a ``set_min_delay`` of the own hold slack plus the minimum budget. These replace
+the period and the capturing edge, so that the model's checks at the pin read the budget and not the
+slack that the slice leaves behind it. Without them the top's repair met only the model, which let
+the table inputs' and ``tbl_done``'s minimums and ``rst_n``'s maximum move by 12 to 40 ps between
+layouts, wherever the slice had slack. The path delays stand 5 ps inside the budgets
+(``SLICE_BUDGET_GUARD``), for the difference between the timing models on the flow's wires and flat
+timing on sign-off's. They are the flow's alone: sign-off times the plain paths through the models.
+
+``make slice-budgets`` checks the result on every layout. It measures each bound in flat timing of
+the sign-off runs at both grades and in both modes, at the worst of the four instances, and fails if
+one lies outside the committed budgets. ``rst_n`` reaches the slice in the mode ``shift`` through
+the top's reset bypass, after the top's own shift budget of 4,000 ps at its pin, so its shift
+maximum allows 1,000 ps for the crossing of the strip (690 ps on release 1.3's layout).
+
+The minimum delays are what the top delivers, so the slice pads none of its inputs for hold. Where
+a bus is short, the top's hold repair pads it to the budget. The slice's flow leaves ``scan_mode``
+free after the clock tree, as it does ``scan_en``, so that the reset bypasses from ``rst_n`` are as
+fast as the functional reset: the slice's timing views carry no case analysis, and the top times
+those arcs in the mode ``func`` too.
+
+Port delays in the project's own timing
+---------------------------------------
+
+Sign-off's timer counts a port delay that has a reference pin from that register's clock arrival as
+a figure: the late arrival for a ``-max`` delay and the early one for a ``-min`` delay, with no
+reconvergence credit. The layout program's timer takes the reference register as a launching or
+capturing clock instead, early for setup capture and with reconvergence credit. In flat timing the
+constraints also pick their register among the slices' as well as the top's. On release 1.3's layout
+(run r39) the project's timer so read ``res_valid`` at -13.1 ps and, in flat timing,
+``hdr_data[229]`` at -35.2 ps, where sign-off reads +21.6 ps and +60.7 ps. Flat timing,
+``make path-groups`` and ``make slice-budgets`` therefore source ``scripts/port_delays.tcl`` ahead
+of the constraints. It turns each such delay into a plain one from the ideal clock edge with the
+figure folded in, counted from the register that the level's sign-off run chose at that mode and
+corner (the ``reference`` line of its timing facts). On the same layout at 0.869 ns (run r45) it reads
+``hdr_data[229]`` at +60.6 ps and ``res_valid`` at +21.5 ps, where sign-off reads +60.7 ps and
++21.6 ps, and the top's worst port path (``hdr_ready``) at +14.5 ps in flat timing as at the top's
+sign-off. The tolerance is 1 ps.

@@ -426,6 +426,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not read
      - not run
      - slice 5,574, top 5,126
+   * - ``r45``
+     - both, 1.15 GHz
+     - clean build of ``2afc6da`` (release 1.3's layout), sign-off's timing and layout groups; the project's timer with port delays counted as sign-off counts them, and ``make slice-budgets`` against the committed budgets: 7 bounds outside (the changed check's bad input); flat timing at 850 ps as a bad input fails on a port path
+     - slice +21.6, top +14.5, flat +35.8 between registers and +14.5 at the ports
+     - not recorded
+     - slice +13.8, top +12.1
+     - none
+     - not run
+     - slice 5,574, top 5,126
+   * - ``r46``
+     - both, 1.15 GHz
+     - three development builds of the slice budgets as the top's contract (``88c23fe``, ``2fe661d``, ``1927dc4``), sign-off's timing and layout groups: every bound within the budgets from the first; the second failed ``electrical`` on two weak delay cells of the closure round
+     - top +7.0, +21.5, +25.0; slice +21.6
+     - not recorded
+     - top +12.4, +13.6, +13.1; slice +13.8
+     - none
+     - not run
+     - top 5,624, not recorded, 4,909; slice 5,574
 
 ``r39`` is the run of record of release 1.3: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
