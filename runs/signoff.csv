@@ -1,64 +1,64 @@
 name,figure,value
 daroca_eps,bench_entries_per_cycle,4
 daroca_eps,bench_long_list_drop_cycles,241
-daroca_eps,cell_area_um2,5126.27
+daroca_eps,cell_area_um2,4908.68
 daroca_eps,core_area_um2,212901
 daroca_eps,die_area_um2,215168
 daroca_eps,excepted_endpoints,9734
 daroca_eps,exceptions,15
-daroca_eps,hold_slack_ns,0.012116
+daroca_eps,hold_slack_ns,0.013067
 daroca_eps,max_delays_ns,16.856
 daroca_eps,period_ns,0.952
-daroca_eps,power_mw,480.403
-daroca_eps,setup_slack_ns,0.09745
+daroca_eps,power_mw,480.09
+daroca_eps,setup_slack_ns,0.108023
 daroca_eps,synth_cells,11734
 daroca_eps,timed_endpoints,27785
-daroca_eps,wire_length_um,783997
+daroca_eps,wire_length_um,771766
 daroca_eps_1150,bench_entries_per_cycle,4
 daroca_eps_1150,bench_long_list_drop_cycles,241
-daroca_eps_1150,cell_area_um2,5126.27
+daroca_eps_1150,cell_area_um2,4908.68
 daroca_eps_1150,core_area_um2,212901
 daroca_eps_1150,die_area_um2,215168
 daroca_eps_1150,excepted_endpoints,9734
 daroca_eps_1150,exceptions,15
-daroca_eps_1150,hold_slack_ns,0.012116
+daroca_eps_1150,hold_slack_ns,0.013067
 daroca_eps_1150,max_delays_ns,16.607
 daroca_eps_1150,period_ns,0.869
-daroca_eps_1150,power_mw,524.557
-daroca_eps_1150,setup_slack_ns,0.01445
+daroca_eps_1150,power_mw,524.225
+daroca_eps_1150,setup_slack_ns,0.025023
 daroca_eps_1150,synth_cells,11734
 daroca_eps_1150,timed_endpoints,27785
-daroca_eps_1150,wire_length_um,783997
+daroca_eps_1150,wire_length_um,771766
 daroca_eps_1150_eco,bench_entries_per_cycle,4
 daroca_eps_1150_eco,bench_long_list_drop_cycles,241
-daroca_eps_1150_eco,cell_area_um2,5126.27
+daroca_eps_1150_eco,cell_area_um2,4908.68
 daroca_eps_1150_eco,core_area_um2,212901
 daroca_eps_1150_eco,die_area_um2,215168
 daroca_eps_1150_eco,excepted_endpoints,9734
 daroca_eps_1150_eco,exceptions,15
-daroca_eps_1150_eco,hold_slack_ns,0.012116
+daroca_eps_1150_eco,hold_slack_ns,0.013067
 daroca_eps_1150_eco,max_delays_ns,16.607
 daroca_eps_1150_eco,period_ns,0.869
-daroca_eps_1150_eco,power_mw,525.043
-daroca_eps_1150_eco,setup_slack_ns,0.01445
+daroca_eps_1150_eco,power_mw,524.672
+daroca_eps_1150_eco,setup_slack_ns,0.025023
 daroca_eps_1150_eco,synth_cells,11734
 daroca_eps_1150_eco,timed_endpoints,27785
-daroca_eps_1150_eco,wire_length_um,783997
+daroca_eps_1150_eco,wire_length_um,771766
 daroca_eps_eco,bench_entries_per_cycle,4
 daroca_eps_eco,bench_long_list_drop_cycles,241
-daroca_eps_eco,cell_area_um2,5126.27
+daroca_eps_eco,cell_area_um2,4908.68
 daroca_eps_eco,core_area_um2,212901
 daroca_eps_eco,die_area_um2,215168
 daroca_eps_eco,excepted_endpoints,9734
 daroca_eps_eco,exceptions,15
-daroca_eps_eco,hold_slack_ns,0.012116
+daroca_eps_eco,hold_slack_ns,0.013067
 daroca_eps_eco,max_delays_ns,16.856
 daroca_eps_eco,period_ns,0.952
-daroca_eps_eco,power_mw,480.836
-daroca_eps_eco,setup_slack_ns,0.09745
+daroca_eps_eco,power_mw,480.488
+daroca_eps_eco,setup_slack_ns,0.108023
 daroca_eps_eco,synth_cells,11734
 daroca_eps_eco,timed_endpoints,27785
-daroca_eps_eco,wire_length_um,783997
+daroca_eps_eco,wire_length_um,771766
 eps_slice,bench_entries_per_cycle,4
 eps_slice,bench_long_list_drop_cycles,241
 eps_slice,cell_area_um2,5573.69
