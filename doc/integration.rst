@@ -258,7 +258,7 @@ The slice's views are delivered for timing and LVS through the hierarchy. They a
 Sign-off status
 ---------------
 
-Both revisions are signed off at both levels at both grades. Release 1.3's layouts are those of commit ``2a14d9d``; run r39 rebuilt both revisions from a clean checkout of it and ended in SIGNOFF PASS for all eight configurations, the 1.15 GHz ones from ``fe8e454``, which gives them their workload at 0.869 ns, on the same build. Flat timing passed at both periods in both revisions, and the floorplan check and the project's own checks passed. The top's DRC ran on 436 of its 2,178 windows and the slice's on 65 of 325, as sign-off draws them, with nothing beyond the stock rules, and LVS passed at both levels. The figures are in the README, section "Targets and results".
+Both revisions are signed off at both levels at both grades. Release 1.4 is commit ``c83d8e9``; run r47 rebuilt both revisions from a clean checkout of it in one uninterrupted ``make signoff`` and ended in SIGNOFF PASS for all eight configurations. Flat timing passed at both periods in both revisions, on paths between registers and on port paths, every bound of the slice's ports lay inside the slice's budgets, and the floorplan check and the project's own checks passed. The top's DRC ran on 436 of its 2,178 windows and the slice's on 65 of 325, as sign-off draws them, with nothing beyond the stock rules, and LVS passed at both levels. The figures are in the README, section "Targets and results".
 
 The top's GDS is streamed with the slice's cell empty, and the slice's GDS is then put in by ``scripts/gds_merge_block.py``, which renames the top's cells that share a name with the slice's own cells and takes the kit cells once. A chip that merges the block's GDS with other blocks must do the same, since each block's GDS carries its own copies of the kit cells and of its via cells.
 
@@ -268,12 +268,12 @@ Known weaknesses
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
 - The top's tree stage aims the slices' registers 22 ps ahead of its own on the placement's estimate of the clock wires, because the extracted wires put them about 23 ps later than that estimate. The lead is a figure measured on releases 1.1 and 1.2, not a balance on extracted wires: in run r39 the slices stand 5.8 ps before to 13.7 ps after the top's registers at SS and up to 22.1 ps after at FF, and flat timing passes with that (result beats +62.8 ps of setup at 0.869 ns, buses into the slices +28.2 ps of hold).
 - An outline is judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. From release 1.2 it reads 4 to 18% above sign-off on the routed tops of releases 1.0 and 1.1, where the slices set the worst drop, and up to 15% below beside the memories (specification, section "Clock, power and scan"). Its solver divides the grid differently from sign-off's, and the flow's extraction gives M8 and M9 0.336 and 0.356 ohm a square where sign-off takes M7's 0.401. The estimate of release 1.1, run again on run r28's global-routed top, read 1.23% and 0.71% where run r26 had recorded 0.64% and 0.42% on its own build; r26's database is gone, so that difference was not traced.
-- At 0.869 ns the top keeps +14.5 ps of setup and the slice +21.6 ps (run r38 saw about 20 ps of difference between builds before the repair was set to close every path within reach). The header registers' clock gates are clocked up to 35 ps later for ``hdr_ready`` (+14.2 ps by the project's timer), and the header registers stand within 31.2 ps of the mean, against a limit of 43.45 ps.
-- The slice's port budgets were measured on run r38's builds. On run r39's layout three bounds lie outside them: the table inputs' minimum (47.7 ps, budget 50 ps), ``tbl_done``'s minimum (21.5 ps, budget 30 ps) and ``rst_n``'s maximum (369.8 ps, budget 339 ps). The slice's own sign-off is optimistic there by up to 31 ps; flat timing times those paths on the real wires and passes.
-- Flat timing passes on the paths between registers, which cross the hierarchy, and reports the top's port paths without judging them. Its reference register for the port delays lies among the slices' registers, and it reads the header outputs up to 62 ps shorter than the top's sign-off, which counts port budgets from the mean as a figure (``hdr_data[229]``: -35.2 ps flat, sign-off passes the top with +14.5 ps). The project's path-group report reads port paths the same way as flat timing.
+- At 0.869 ns the top keeps +25.0 ps of setup and the slice +21.6 ps (run r47; run r38 saw about 20 ps of difference between builds before the repair was set to close every path within reach). The top's port registers stand within 36.4 ps of the mean clock arrival, against a limit of 43.45 ps.
 - The top's global-route repair leaves hold misses under 30 ps to the round after detailed routing, and the closure stage pads the top's input-port paths to 40 ps of hold at FF (271 buffers in run r39), because the estimate before routing read hold up to 60 ps shorter than the extracted wires.
 - The descriptor buffer's registers hang after the mean clock arrival, and its inputs depend on the closure stage's hold rounds on sign-off's extraction from before the rounds, at SS and at FF; the new buffers' own wires are not in those rounds' figures, and sign-off's run decides.
 - The top's ``clk`` tree is deeper than release 1.1's (492.0 to 741.9 ps in run r39, 465.3 to 738.3 ps in release 1.1 and 509.4 to 798.7 ps in release 1.2). The cause is the top's spare flip-flops on the tree, at the spare grid's points away from the other registers (specification, section "Clock, power and scan"). Held off the tree they made the top's registers 44 ps earlier, but the offsets set for the tree as built then missed, so release 1.3 keeps them on it.
+- The top's closure round holds the slice pins' minimum delays to the slice's budgets on sign-off's wires, and on the release layout the minimums stand 21 to 74 ps above the budgets (run r47, ``make slice-budgets``). The padding beyond the budget plus its 5 ps guard was not traced to its stage; it costs hold buffers, not setup, which passes.
+- The ECO script does not keep the weak HB delay cells out as the closure round now does. Release 1.3's ECO slice held 71 of them, which sign-off's electrical check passes.
 - The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.
 - The ECO revision leaves the top's own layout as the base's: its DEF is the base's byte for byte, which the project's check compares by SHA-256 (``make eco-check-top-layout``). Sign-off refuses a frozen start identical to the final layout, so the top's ECO configurations hold no frozen section.
@@ -281,6 +281,6 @@ Known weaknesses
 - The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off in release 1.2, since the base's repair after detailed routing had not yet run; in run r38 it read +9.8 ps at 0.869 ns on an early build. It judges the spares' places only roughly.
 - CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
-- Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads, and the reset of one slice's stage-1 issue flag, which the 32-cycle core reset clears anyway. The bench notes (``tb/README.rst``) give the details.
+- Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads (survivor 18 of the top's draw), and the reset of one slice's stage-0 issue flag ``r0_issue`` (survivor 28). No test kills 18 or 28 and no proof of either is committed. The reading of the RTL for 28 is incomplete: the flag is clear from the third cycle of the slice's reset, but in the cycle before it can load one bank's control register and start an extra read of that bank's data memories, which no reset clears. Both are reloaded before their next use, by the reading of the RTL only, with ``scan_en`` low. The bench notes (``tb/README.rst``) give the details.
 - The bench times the commits that meet packet starts in their acceptance cycle by a lead that it derives from the dispatcher's and the commit engine's latencies as it measures them in the run (6 cycles on every burst of seeds 1 to 30, run r42), so a change of either timing moves the lead, and the run fails if it has none to take rather than pass silently. Until commit ``cf1b272`` only the ECO revision's bench did so, and the base's took a calibrated lead of six cycles.
-- The random next-hop commits of ``commit_accept`` meet an acceptance cycle only by chance; on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, none did, and the base's bench of release 1.3 fails there with "next-hop lookups did not meet the acceptance cycle" (run r36). From commit ``cf1b272`` both revisions' benches add four next-hop commits under lookups of their own entry in every cycle, which met the acceptance cycle 4 of 4 on each of the 30 seeds, and every run of both revisions passes on all 30 (run r42; ``commit_accept`` also on all 30 in sign-off's simulator).
+- The random next-hop commits of ``commit_accept`` meet an acceptance cycle only by chance; on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, none did, and the base's bench of release 1.3 failed there with "next-hop lookups did not meet the acceptance cycle" (run r36). From commit ``cf1b272`` both revisions' benches add four next-hop commits under lookups of their own entry in every cycle, which met the acceptance cycle 4 of 4 on each of the 30 seeds, and every run of both revisions passes on all 30 (run r42; ``commit_accept`` also on all 30 in sign-off's simulator).

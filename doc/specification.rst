@@ -366,7 +366,7 @@ The revision needs five control bits a bank, and six leave one spare a bank. The
 
 Until a revision takes them, each bank's spare flip-flops load copies of control bits 14 to 19 from the control macro. Sign-off's equivalence check leaves a gated register that nothing in the RTL matches undecided once its output reaches a scan input, and it proves a copy of a control bit as a cloned register. The grid's flip-flops have D tied low.
 
-The top holds 36 clusters of the grid's kind (324 cells), about 1% of its placed cell area (3,810 um2 over 1.08 um2 a cluster). They stand in the squares of a 25 um grid that hold the most cells, where the registers of the dispatcher, the reorder logic, the register port and the header output registers count four times, each at the centre of its square's cells. A cluster among ``reg_clk`` registers has its flip-flop on ``reg_clk``. The revision uses none of the top's spares.
+The top holds 35 clusters of the grid's kind (315 cells), about 1% of its placed cell area (3,693 um2 over 1.08 um2 a cluster, run r47). They stand in the squares of a 25 um grid that hold the most cells, where the registers of the dispatcher, the reorder logic, the register port and the header output registers count four times, each at the centre of its square's cells. A cluster among ``reg_clk`` registers has its flip-flop on ``reg_clk``. The revision uses none of the top's spares.
 
 .. list-table:: Share of the spare cells (run r33)
    :header-rows: 1
@@ -386,7 +386,7 @@ The top holds 36 clusters of the grid's kind (324 cells), about 1% of its placed
      - 50.5 uW, 48.6 uW of it in the flip-flops
      - 0.48% of 10.2 mW (clock buffers 3.30 mW, registers' internal power 6.90 mW)
    * - ``daroca_eps``
-     - 324, 36 of them flip-flops
+     - 315, 35 of them flip-flops
      - 0.86% of 37,714
      - 38.8
      - 0.82% of 4,711 um2

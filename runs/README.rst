@@ -444,7 +444,25 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - top 5,624, not recorded, 4,909; slice 5,574
+   * - ``r47``
+     - both, both revisions, both grades, flat
+     - ``make signoff`` on a clean checkout of ``c83d8e9``, uninterrupted; SIGNOFF PASS for all eight; flat timing, slice budgets, floorplan and own checks pass; then ``make handoff`` (4 of 4) and ``make path-groups`` at both grades on the same build
+     - slice +104.6 / +21.6, top +108.0 / +25.0, flat +107.7 / +24.7 between registers and +137.3 / +54.3 at the ports (0.952 / 0.869 ns)
+     - 0
+     - slice +13.8, top +13.1, flat +13.1 at both grades
+     - none
+     - 0 beyond the stock rules
+     - slice 5,574, top 4,909
+   * - ``r48``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``c83d8e9``, empty home folder: 11 passed, 0 failed, 25 min 16 s (beside r47)
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
 
-``r39`` is the run of record of release 1.3: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
+``r47`` is the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
 ``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
