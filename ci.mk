@@ -2,7 +2,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top \
-	ci-equivalence-slice ci-equivalence-top ci-floorplan ci-checks-selftest ci-eco-bench ci-eco-equivalence
+	ci-equivalence-slice ci-equivalence-top ci-floorplan ci-checks-selftest ci-mutant-proofs ci-eco-bench ci-eco-equivalence
 
 .PHONY: ci $(CI_STEPS)
 
@@ -74,6 +74,10 @@ ci-floorplan:
 # each of the project's own checks refuses its bad input
 ci-checks-selftest:
 	$(MAKE) --no-print-directory checks-selftest
+
+# the top's two surviving mutants, proved invisible at the ports in both revisions
+ci-mutant-proofs:
+	$(MAKE) --no-print-directory mutant-proofs
 
 # the ECO revision: its bench at both levels on the patched copy, and its routed slice against the
 # patched RTL

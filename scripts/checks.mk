@@ -9,7 +9,7 @@ SYNTH_NETLISTS := $(BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v $(BUILD)/$(SLICE_NAME
 SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
-.PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest
+.PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs
 
 # every check runs, and the target fails if one of them does
 checks:
@@ -108,6 +108,34 @@ check-metrics:
 check-bump-map:
 	$(PYTHON) scripts/bump_map.py --check signoff/$(TOP_NAME).common.toml
 
+# the top's surviving mutants: the reserved bit 46 of next-hop bank 3 reaches no output port, and the
+# slice's stage-0 issue flag without its reset differs from the design only where nothing reads it
+YOSYS ?= yosys
+SBY ?= sby
+MUTANTS := $(CHECKS)/mutants
+KIT_CELLS := $(foreach kind,AO INVBUF SEQ,$(call slow_cells,$(kind),LVT))
+mutant_cone = $(PYTHON) scripts/mutant_cone.py --yosys $(YOSYS) --top $(TOP_NAME) --files $(TOP_RTL) \
+	--libraries $(KIT_CELLS) $(MACRO_MODELS) --boxes $(SLICE_NAME) --model tb/macros/fakeram_256x64.v \
+	--model-top fakeram_256x64 --read-port rd_out
+mutant_proof = $(PYTHON) scripts/mutant_proof.py --sby $(SBY) --top $(SLICE_NAME) \
+	--libraries $(call slow_cells,SEQ,LVT) tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v
+
+# both revisions, since the ECO's patches leave both mutants' surroundings as they are
+eco_files = $(call design_files,$(1))
+
+mutant-proofs: eco-sources
+	@mkdir -p $(MUTANTS)
+	@status=0; \
+	$(mutant_cone) --label "18 next-hop bit 46" --work $(MUTANTS)/18 --pin 'u_nexthop.u_nexthop3.u_macro/wd_in[46]' \
+	  || status=1; \
+	$(mutant_cone) --label "18 next-hop bit 46, ECO" --work $(MUTANTS)/18_eco --files $(call eco_files,$(ECO_TOP_DESIGN)) \
+	  --pin 'u_nexthop.u_nexthop3.u_macro/wd_in[46]' || status=1; \
+	$(mutant_proof) --label "28 issue flag reset" --work $(MUTANTS)/28 --files $(SLICE_RTL) tb/mutants/issue_reset_check.sv \
+	  || status=1; \
+	$(mutant_proof) --label "28 issue flag reset, ECO" --work $(MUTANTS)/28_eco \
+	  --files $(call eco_files,$(ECO_SLICE_DESIGN)) tb/mutants/issue_reset_check.sv || status=1; \
+	exit $$status
+
 # each check on its bad input, which it must refuse
 SELFTEST := $(CHECKS)/selftest
 # $(call expect_failure,COMMAND,NAME,REASON): the bad input must end in the check's own FAIL line with
@@ -134,6 +162,12 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	$(call expect_failure,$(PYTHON) scripts/bump_map.py --check tests/cases/bump_map_bad.toml,bump_map,differ from the map); \
 	$(call expect_failure,$(PYTHON) scripts/same_layout.py --label same_layout_bad tests/cases/same_layout_base.def \
 	  tests/cases/same_layout_moved.def,same_layout,digests differ); \
+	$(call expect_failure,$(mutant_cone) --label mutant_cone_bad --work $(SELFTEST)/mutant_cone \
+	  --pin 'u_nexthop.u_nexthop3.u_macro/wd_in[5]',mutant_cone,output port bits); \
+	sed '/occupied <= 4.d0;/d' rtl/slice/eps_slice_pending.sv > $(SELFTEST)/eps_slice_pending_bad.sv; \
+	$(call expect_failure,$(mutant_proof) --label mutant_proof_bad --work $(SELFTEST)/mutant_proof \
+	  --files $(subst rtl/slice/eps_slice_pending.sv,$(SELFTEST)/eps_slice_pending_bad.sv,$(SLICE_RTL)) \
+	  tb/mutants/issue_reset_check.sv,mutant_proof,prove FAIL); \
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
 	exit $$status
