@@ -281,6 +281,6 @@ Known weaknesses
 - The trial of the revision on the base's global route read the stage 2 paths 36 ps worse than the routed revision does at sign-off in release 1.2, since the base's repair after detailed routing had not yet run; in run r38 it read +9.8 ps at 0.869 ns on an early build. It judges the spares' places only roughly.
 - CI's own equivalence proofs take the spare cells that reach only scan inputs out of their copy of the netlist, since the checker stops undecided with them in. Sign-off's equivalence check compares the whole netlist and proves the control spares as cloned registers.
 - The shift-mode entry for the resets' test bypass is taken on its reason by sign-off and is not verified.
-- Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads (survivor 18 of the top's draw), and the reset of one slice's stage-0 issue flag ``r0_issue`` (survivor 28). No test kills 18 or 28 and no proof of either is committed. The reading of the RTL for 28 is incomplete: the flag is clear from the third cycle of the slice's reset, but in the cycle before it can load one bank's control register and start an extra read of that bank's data memories, which no reset clears. Both are reloaded before their next use, by the reading of the RTL only, with ``scan_en`` low. The bench notes (``tb/README.rst``) give the details.
+- Four drawn mutants survive the bench: two of the slice's crossbar keep terms, which act only on window bytes that are already zero, a reserved next-hop bit that nothing reads (survivor 18 of the top's draw), and the reset of one slice's stage-0 issue flag ``r0_issue`` (survivor 28). No test can kill 18 or 28. ``make mutant-proofs`` shows in both revisions that bit 46 of next-hop bank 3 reaches no output port, and proves by k-induction that the slice without the flag's reset differs from the design only in state that both reload alike before it is read (run r51). The proof of 28 starts from the first cycle of a slice reset and assumes every reset lasts at least two cycles. It does not follow a single-cycle high on the slice's reset input before that input first settles after power-up. The bench notes (``tb/README.rst``) give the argument and what it rests on.
 - The bench times the commits that meet packet starts in their acceptance cycle by a lead that it derives from the dispatcher's and the commit engine's latencies as it measures them in the run (6 cycles on every burst of seeds 1 to 30, run r42), so a change of either timing moves the lead, and the run fails if it has none to take rather than pass silently. Until commit ``cf1b272`` only the ECO revision's bench did so, and the base's took a calibrated lead of six cycles.
 - The random next-hop commits of ``commit_accept`` meet an acceptance cycle only by chance; on 9 of the bench seeds 1 to 30 in the simulator, and on 8 in sign-off's, none did, and the base's bench of release 1.3 failed there with "next-hop lookups did not meet the acceptance cycle" (run r36). From commit ``cf1b272`` both revisions' benches add four next-hop commits under lookups of their own entry in every cycle, which met the acceptance cycle 4 of 4 on each of the 30 seeds, and every run of both revisions passes on all 30 (run r42; ``commit_accept`` also on all 30 in sign-off's simulator).

@@ -471,6 +471,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - not recorded
+   * - ``r50``
+     - both revisions
+     - ``make bench-seeds`` on a clean clone of ``6d6b6a0`` (release 1.4's RTL and bench): every bench run at RTL on seeds 1 to 30; base 330 of 330, ECO 330 of 330
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - not recorded
+   * - ``r51``
+     - both revisions
+     - ``make mutant-proofs`` on a clean clone of ``24724b5``: survivor 18's bit reaches no output port and survivor 28's four properties hold by k-induction, in both revisions; both scripts refuse their bad inputs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - not recorded
 
 ``r47`` is the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
