@@ -9,7 +9,7 @@ SYNTH_NETLISTS := $(BUILD)/$(TOP_NAME)/synth/$(TOP_NAME).v $(BUILD)/$(SLICE_NAME
 SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
-.PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs
+.PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs slice-pin-pads
 
 # every check runs, and the target fails if one of them does
 checks:
@@ -135,6 +135,20 @@ mutant-proofs: eco-sources
 	$(mutant_proof) --label "28 issue flag reset, ECO" --work $(MUTANTS)/28_eco \
 	  --files $(call eco_files,$(ECO_SLICE_DESIGN)) tb/mutants/issue_reset_check.sv || status=1; \
 	exit $$status
+
+# the hold buffers in the top's paths at the slice's pins, in each saved stage of the top: those of the
+# flow's repairs, and those of the closure stage's port and slow-corner hold rounds
+PAD_STAGES := 3_place 4_cts 5_1_grt 5_route_router 5_route
+slice-pin-pads:
+	@mkdir -p $(CHECKS)/pads
+	@printf 'pads %-14s %-11s %6s %6s %6s\n' stage group repair port slow
+	@for stage in $(PAD_STAGES); do \
+	  test -f $(BUILD)/$(TOP_NAME)/results/$$stage.odb || { echo "FAIL slice pin pads: no $$stage.odb"; exit 1; }; \
+	  PADS_LAYOUT=$(BUILD)/$(TOP_NAME)/results/$$stage.odb PADS_STAGE=$$stage \
+	    $(call layout_script,scripts/slice_pin_pads.tcl) > $(CHECKS)/pads/$$stage.log 2>&1 \
+	    || { echo "FAIL slice pin pads: $$stage, see $(CHECKS)/pads/$$stage.log"; exit 1; }; \
+	  grep '^pads ' $(CHECKS)/pads/$$stage.log || { echo "FAIL slice pin pads: no counts for $$stage"; exit 1; }; \
+	done
 
 # each check on its bad input, which it must refuse
 SELFTEST := $(CHECKS)/selftest
