@@ -272,7 +272,7 @@ Known weaknesses
 - The top's global-route repair leaves hold misses under 30 ps to the round after detailed routing, and the closure stage pads the top's input-port paths to 40 ps of hold at FF (271 buffers in run r39), because the estimate before routing read hold up to 60 ps shorter than the extracted wires.
 - The descriptor buffer's registers hang after the mean clock arrival, and its inputs depend on the closure stage's hold rounds on sign-off's extraction from before the rounds, at SS and at FF; the new buffers' own wires are not in those rounds' figures, and sign-off's run decides.
 - The top's ``clk`` tree is deeper than release 1.1's (492.0 to 741.9 ps in run r39, 465.3 to 738.3 ps in release 1.1 and 509.4 to 798.7 ps in release 1.2). The cause is the top's spare flip-flops on the tree, at the spare grid's points away from the other registers (specification, section "Clock, power and scan"). Held off the tree they made the top's registers 44 ps earlier, but the offsets set for the tree as built then missed, so release 1.3 keeps them on it.
-- The top's closure round holds the slice pins' minimum delays to the slice's budgets on sign-off's wires, and on the release layout the minimums stand 21 to 74 ps above the budgets (run r47, ``make slice-budgets``). The padding beyond the budget plus its 5 ps guard was not traced to its stage; it costs hold buffers, not setup, which passes.
+- The top's closure round holds the slice pins' minimum delays to the slice's budgets on sign-off's wires, and on the release layout the minimums stand 21 to 74 ps above the budgets (run r47, ``make slice-budgets``). Run r53 traced the hold buffers at the slice pins to their stages. Of the 4,081 on the result outputs, 406 come from the tree stage and 2,467 from global routing, which repair the plain hold checks with the flow's margins, and 1,208 from the closure round. The result data end at the reorder memories, whose timing view asks 50 ps of hold, so the top's memories and not the slice's budget of 19 ps set those minimums. The 183 buffers on the inputs all come from the closure round, and ``tbl_done``'s margin is the delay of its long net, not padding. The excess of each group was not split between the stages in flat timing. The buffers cost area and power, not setup, which passes.
 - The ECO script does not keep the weak HB delay cells out as the closure round now does. Release 1.3's ECO slice held 71 of them, which sign-off's electrical check passes.
 - The closure stage's timer reads some paths more pessimistically than sign-off's: up to 7 ps on a memory's address pin in hold and 13 ps on a reorder path in setup (runs r26 and r27). Its worst slack agrees with sign-off's within 1 ps, and on the side that repairs more, not less.
 - The repair round on sign-off's extraction found nothing to repair on the delivered layouts, so its repair path has changed no delivered layout. With release 1.1's port references it was run once on a copy of the top's routed layout with a setup margin of 70 ps: it resized 163 cells, added 19 hold buffers, routed 354 nets again and ended with no router violation; that copy was not signed off.

@@ -489,6 +489,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not routed
      - none
      - not recorded
+   * - ``r52``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``0cdeb85``, empty home folder: 12 passed, 0 failed, 19 min 10 s
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
+   * - ``r53``
+     - top
+     - ``make slice-pin-pads`` on ``r52``'s build: the hold buffers at the slice pins by stage; 4,081 on the result outputs (406 from the tree stage, 2,467 from global routing, 1,208 from the closure round), 183 on the inputs, all from the closure round
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - none
+     - not recorded
 
 ``r47`` is the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
