@@ -76,3 +76,7 @@ min = 3.96
 [[goal]]
 figure = "die_area_um2"
 max = 215168                   # 656 x 328 um, the 2:1 outline of release 1.1 (release 1.0: 696 x 348 um)
+
+[[goal]]
+figure = "power_mw"
+max = 384.4                    # four slices at 72.0 and the top's own 91.8 estimate with 5%

@@ -28,3 +28,7 @@ fakeram7_256x32 = 1.64            # 1.5 mW at 1.05 GHz, scaled with the clock
 [[goal]]
 figure = "die_area_um2"
 max = 31317                    # 128.304 x 244.08 um, the outline that 56% starting utilization gives at RTL freeze
+
+[[goal]]
+figure = "power_mw"
+max = 72.0                     # sustained workload, memory clocks stopped where no access is possible (estimate 68.7)
