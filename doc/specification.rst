@@ -273,6 +273,61 @@ The top's static drop is estimated before detailed routing, on the global-routed
 
 Each slice has eight scan chains. Each of the top's 16 ``clk`` chains holds two slice chains and a share of the top's own ``clk`` flops, and a 17th chain holds the ``reg_clk`` flops, so no chain mixes clocks and none ends on a synchronizer's first stage. Shift runs at 100 MHz.
 
+Memory clock gates
+------------------
+
+From release 1.5 each of the 84 macro clock pins has its own clock gate (``eps_clock_gate``, an ICGx2 cell) inside its memory's wrapper, with an enable that is high in every cycle in which the macro is accessed (``ce`` or ``we`` high on a single-port macro, ``wen`` or ``ren`` on a register file port) and is computed from registers alone. No enable takes the decode stage's arithmetic, the dispatcher's choice or ``hdr_ready``. The memories' timing views charge the same energy at each edge of a clock pin whatever ``ce`` and ``we`` do (1.345 pJ), so a pin that is gated off in a cycle saves that energy: 2.82 mW a pin at 1.05 GHz and 3.09 mW at 1.15 GHz, from the power breakdown of release 1.3 (run r44). Every gate's test enable is ``scan_en``, as for the register gates, so in the mode ``shift`` every macro clock runs.
+
+The enable of each gated pin, with the registers that it reads, is the specified enable below. In the notation of the RTL, ``bank(x)`` is ``x[1:0]``.
+
+.. list-table:: Memory clock enables
+   :header-rows: 1
+
+   * - Memories (wrapper instances)
+     - Pins
+     - Enable in cycle n (all terms registered)
+     - Write term, the register behind ``we``
+   * - Slice data pair of bank b (``u_bank<b>.u_data_lo``, ``u_data_hi``, 256x128)
+     - ``clk``, 2 per bank, 8 a slice
+     - the stage-1 read of bank b (R0's issue flag with R0's bank equal to b), or ``data_pending`` with ``bank(write_entry)`` equal to b
+     - ``data_pending``, with the pending-write register's index
+   * - Slice control macro of bank b (``u_bank<b>.u_ctrl``, 256x32)
+     - ``clk``, 4 a slice
+     - R3's continue flag (``go_on``) with ``bank(next_entry)`` equal to b; or ``go_on`` low, the pending queue's head present (``waiting``) with no error code and ``bank(head_entry)`` equal to b; or ``control_pending`` with ``bank(write_entry)`` equal to b
+     - ``control_pending``, with the pending-write register's index
+   * - Next-hop bank b (``u_nexthop.u_nexthop<b>``, 256x64)
+     - ``clk``, 4
+     - the descriptor buffer's head present (``head_valid``) with ``bank(head_nh_index)`` equal to b, or the next-hop ``pending`` flag with ``bank(pending_index)`` equal to b
+     - ``pending``, with the pending index
+   * - Reorder macros 0 to 7, first half (``u_reorder.u_rob0`` to ``u_rob7``, 64x64)
+     - ``wclk``, 8
+     - a registered first-beat candidate: any slice with its registered ``res_valid`` high, its registered ``res_last`` low, and not blocked by a grant in the two cycles before
+     - the registered valid and blocked flags that give the grant behind ``wen``
+   * - Reorder macros 8 to 15, last half (``u_rob8`` to ``u_rob15``)
+     - ``wclk``, 8
+     - the same with the registered ``res_last`` high
+     - the same
+   * - Reorder macros 0 to 7, first half
+     - ``rclk``, 8
+     - the read pointer's slot is complete (``head_complete``), its header is two beats and the first beat is not yet read (``first_sent`` low)
+     - none
+   * - Reorder macros 8 to 15, last half
+     - ``rclk``, 8
+     - the read pointer's slot is complete, and its next beat is the last one (a one-beat header, or ``first_sent`` high)
+     - none
+
+The control macros' enable holds both candidates of the decode stage, the thread's next pointer and the pending head. Every end of a walk is folded into ``go_on`` in stage 3, so in the decode stage a walk ends only when ``go_on`` is low, and the head can start only then; the head's term is narrowed to that case and to heads without an error code, which are never read. A design whose decode stage ended walks on its own arithmetic would have to keep both terms open together. The reorder read enables follow the read pointer (slot ``hp`` and the beat of the next read, which moves when a beat is read and not when ``hdr_*`` accepts it), so a one-beat header in slot S followed by a complete two-beat header in slot S+1 opens the first half's ``rclk`` in the cycle after S is read, whether ``hdr_ready`` is high or low at the boundary. The occupancy test of the output stage is left out of the read enables: a complete slot that waits for queue room keeps its half clocked.
+
+The write term of every enable is the register that drives the macro's ``we`` (``data_pending``, ``control_pending``, the next-hop ``pending`` flag, the reorder's registered valid and blocked flags), so a reset that clears a write's register also stops its clock, and a write that a reset leaves in flight keeps its clock. A slice reset clears R0's issue flag, ``go_on``, the pending queue's occupancy, ``control_pending`` and ``data_pending``, so every slice macro clock stops from the first cycle of the reset until the slice issues a read again. A core reset clears the descriptor buffer's occupancy, the next-hop ``pending`` flag, the reorder's valid and blocked flags, ``head_complete`` and ``first_sent``, so every top macro clock stops in the same way. A register-domain reset touches none of them.
+
+The thread context loads in every cycle and stays ungated. No other register is gated for release 1.5.
+
+In the sustained workload (64-byte headers of four entries, four entries per cycle) a slice reads one bank per cycle, so two of its eight data pins and at most two of its four control pins are clocked; the next-hop table reads one bank; and the reorder buffer writes and reads only its last half, 8 of 16 write pins and 8 of 16 read pins. The power goals of release 1.5 rest on these counts: 66.0 mW for a slice and 352.2 mW for the top with its slices at 1.05 GHz, and 72.0 mW and 384.4 mW at 1.15 GHz.
+
+Each gate stands beside its macro's clock pin and drives that pin alone, and each gate's clock input is a sink of its level's tree, so every macro keeps a clock arrival of its own, set from its own setup and hold slack (section "Clock, power and scan"). The gate adds its own delay, about 25 to 35 ps at SS, ahead of the macro's clock pin.
+
+In simulation the gated memory clock rises in the same time step as ``clk``, and the macros must take the values from before the edge. The gate's output follows its inputs by continuous assignment, in the kit cell's model and in the RTL, and the project's netlist simulations give register outputs a delay.
+
 Budgets
 -------
 
