@@ -1,8 +1,7 @@
 diff --git a/rtl/slice/eps_slice.sv b/rtl/slice/eps_slice.sv
-index 7fce49b..22883fe 100644
 --- a/rtl/slice/eps_slice.sv
 +++ b/rtl/slice/eps_slice.sv
-@@ -103,7 +103,7 @@ module eps_slice #(
+@@ -104,7 +104,7 @@ module eps_slice #(
    logic [WINDOW_BITS-1:0] place_window;
    logic [WINDOW_BITS-1:0] window_next;
  
@@ -11,7 +10,7 @@ index 7fce49b..22883fe 100644
    logic [3:0][255:0] bank_data;
    logic [255:0]      entry_bytes;
  
-@@ -220,7 +220,7 @@ module eps_slice #(
+@@ -223,7 +223,7 @@ module eps_slice #(
      .head_entropy           (head_entropy),
      .head_error             (head_error),
      .bank_control           (bank_control),
@@ -21,10 +20,9 @@ index 7fce49b..22883fe 100644
      .busy                   (busy),
      .go_on                  (go_on),
 diff --git a/rtl/slice/eps_slice_bank.sv b/rtl/slice/eps_slice_bank.sv
-index 1b12f49..fb1676c 100644
 --- a/rtl/slice/eps_slice_bank.sv
 +++ b/rtl/slice/eps_slice_bank.sv
-@@ -11,7 +11,7 @@ module eps_slice_bank (
+@@ -13,7 +13,7 @@ module eps_slice_bank (
    input  logic [255:0] data_wdata,
    input  logic         control_load,
    input  logic         data_load,
@@ -33,16 +31,16 @@ index 1b12f49..fb1676c 100644
    output logic [255:0] data
  );
  
-@@ -54,7 +54,7 @@ module eps_slice_bank (
+@@ -62,7 +62,7 @@ module eps_slice_bank (
    );
  
    // control register, stage 1
 -  // bits 31:20 of the word stay in the macro and are not read back
 +  // bits 31:25 of the word stay in the macro and are not read back
    eps_clock_gate u_gate_control (
-     .clk         (clk),
+     .clk          (clk),
      .enable      (control_load),
-@@ -63,7 +63,7 @@ module eps_slice_bank (
+@@ -71,7 +71,7 @@ module eps_slice_bank (
    );
  
    always_ff @(posedge control_clk) begin
@@ -52,7 +50,6 @@ index 1b12f49..fb1676c 100644
  
    // data register, stage 2
 diff --git a/rtl/slice/eps_slice_context.sv b/rtl/slice/eps_slice_context.sv
-index 5016988..714e508 100644
 --- a/rtl/slice/eps_slice_context.sv
 +++ b/rtl/slice/eps_slice_context.sv
 @@ -17,8 +17,8 @@ module eps_slice_context #(

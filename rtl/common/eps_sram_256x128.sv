@@ -1,5 +1,9 @@
+// the macro's clock pin runs only in cycles whose clock_enable is high; the enable is a superset of
+// the cycles with ce high and comes from registered state, and test_enable (scan_en) opens the gate
 module eps_sram_256x128 (
   input  logic         clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +11,17 @@ module eps_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  eps_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

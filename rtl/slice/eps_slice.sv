@@ -74,6 +74,7 @@ module eps_slice #(
   logic [3:0]  control_ce;
   logic [3:0]  control_we;
   logic [31:0] control_addr;
+  logic [3:0]  control_enable;
   logic        control_written;
 
   logic                   busy;
@@ -117,6 +118,7 @@ module eps_slice #(
   logic [3:0]   data_ce;
   logic [3:0]   data_we;
   logic [31:0]  data_addr;
+  logic [3:0]   data_enable;
 
   assign scan_out = 8'd0;
 
@@ -199,6 +201,7 @@ module eps_slice #(
     .control_ce             (control_ce),
     .control_we             (control_we),
     .control_addr           (control_addr),
+    .control_enable         (control_enable),
     .control_written        (control_written)
   );
 
@@ -252,10 +255,12 @@ module eps_slice #(
   eps_slice_bank u_bank0 (
     .clk                    (clk),
     .scan_en                (scan_en),
+    .control_enable         (control_enable[0]),
     .control_ce             (control_ce[0]),
     .control_we             (control_we[0]),
     .control_addr           (control_addr[7:0]),
     .control_wdata          (write_control),
+    .data_enable            (data_enable[0]),
     .data_ce                (data_ce[0]),
     .data_we                (data_we[0]),
     .data_addr              (data_addr[7:0]),
@@ -269,10 +274,12 @@ module eps_slice #(
   eps_slice_bank u_bank1 (
     .clk                    (clk),
     .scan_en                (scan_en),
+    .control_enable         (control_enable[1]),
     .control_ce             (control_ce[1]),
     .control_we             (control_we[1]),
     .control_addr           (control_addr[15:8]),
     .control_wdata          (write_control),
+    .data_enable            (data_enable[1]),
     .data_ce                (data_ce[1]),
     .data_we                (data_we[1]),
     .data_addr              (data_addr[15:8]),
@@ -286,10 +293,12 @@ module eps_slice #(
   eps_slice_bank u_bank2 (
     .clk                    (clk),
     .scan_en                (scan_en),
+    .control_enable         (control_enable[2]),
     .control_ce             (control_ce[2]),
     .control_we             (control_we[2]),
     .control_addr           (control_addr[23:16]),
     .control_wdata          (write_control),
+    .data_enable            (data_enable[2]),
     .data_ce                (data_ce[2]),
     .data_we                (data_we[2]),
     .data_addr              (data_addr[23:16]),
@@ -303,10 +312,12 @@ module eps_slice #(
   eps_slice_bank u_bank3 (
     .clk                    (clk),
     .scan_en                (scan_en),
+    .control_enable         (control_enable[3]),
     .control_ce             (control_ce[3]),
     .control_we             (control_we[3]),
     .control_addr           (control_addr[31:24]),
     .control_wdata          (write_control),
+    .data_enable            (data_enable[3]),
     .data_ce                (data_ce[3]),
     .data_we                (data_we[3]),
     .data_addr              (data_addr[31:24]),
@@ -390,6 +401,7 @@ module eps_slice #(
     .data_ce                (data_ce),
     .data_we                (data_we),
     .data_addr              (data_addr),
+    .data_enable            (data_enable),
     .done                   (tbl_done)
   );
 

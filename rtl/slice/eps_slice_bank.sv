@@ -1,10 +1,12 @@
 module eps_slice_bank (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         control_enable,
   input  logic         control_ce,
   input  logic         control_we,
   input  logic [7:0]   control_addr,
   input  logic [31:0]  control_wdata,
+  input  logic         data_enable,
   input  logic         data_ce,
   input  logic         data_we,
   input  logic [7:0]   data_addr,
@@ -26,37 +28,43 @@ module eps_slice_bank (
 
   // entry bytes 0 to 15
   eps_sram_256x128 u_data_lo (
-    .clk   (clk),
-    .ce    (data_ce),
-    .we    (data_we),
-    .addr  (data_addr),
-    .wdata (data_wdata[127:0]),
-    .rdata (low_read)
+    .clk          (clk),
+    .clock_enable (data_enable),
+    .test_enable  (scan_en),
+    .ce           (data_ce),
+    .we           (data_we),
+    .addr         (data_addr),
+    .wdata        (data_wdata[127:0]),
+    .rdata        (low_read)
   );
 
   eps_sram_256x32 u_ctrl (
-    .clk   (clk),
-    .ce    (control_ce),
-    .we    (control_we),
-    .addr  (control_addr),
-    .wdata (control_wdata),
-    .rdata (control_read)
+    .clk          (clk),
+    .clock_enable (control_enable),
+    .test_enable  (scan_en),
+    .ce           (control_ce),
+    .we           (control_we),
+    .addr         (control_addr),
+    .wdata        (control_wdata),
+    .rdata        (control_read)
   );
 
   // entry bytes 16 to 31
   eps_sram_256x128 u_data_hi (
-    .clk   (clk),
-    .ce    (data_ce),
-    .we    (data_we),
-    .addr  (data_addr),
-    .wdata (data_wdata[255:128]),
-    .rdata (high_read)
+    .clk          (clk),
+    .clock_enable (data_enable),
+    .test_enable  (scan_en),
+    .ce           (data_ce),
+    .we           (data_we),
+    .addr         (data_addr),
+    .wdata        (data_wdata[255:128]),
+    .rdata        (high_read)
   );
 
   // control register, stage 1
   // bits 31:20 of the word stay in the macro and are not read back
   eps_clock_gate u_gate_control (
-    .clk         (clk),
+    .clk          (clk),
     .enable      (control_load),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -68,14 +76,14 @@ module eps_slice_bank (
 
   // data register, stage 2
   eps_clock_gate u_gate_low (
-    .clk         (clk),
+    .clk          (clk),
     .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   eps_clock_gate u_gate_high (
-    .clk         (clk),
+    .clk          (clk),
     .enable      (data_load),
     .test_enable (scan_en),
     .gated_clk   (high_clk)

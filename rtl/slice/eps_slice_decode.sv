@@ -20,6 +20,7 @@ module eps_slice_decode (
   output logic [3:0]  control_ce,
   output logic [3:0]  control_we,
   output logic [31:0] control_addr,
+  output logic [3:0]  control_enable,
   output logic        control_written
 );
 
@@ -64,5 +65,17 @@ module eps_slice_decode (
   end
 
   assign control_written = |control_we;
+
+  // control macro clock enables, from registers alone: a bank runs its clock when it holds the thread's
+  // next pointer while the walk goes on, the pending queue's head without an error code while it does
+  // not (go_on folds in every end of the walk, so a head can start only then), or the control write
+  // that control_pending owes it
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      control_enable[b] = go_on & (next_entry[1:0] == 2'(b))
+                        | ~go_on & waiting & (head_error == 3'd0) & (head_entry[1:0] == 2'(b))
+                        | control_pending & (write_entry[1:0] == 2'(b));
+    end
+  end
 
 endmodule

@@ -19,6 +19,7 @@ module eps_slice_table (
   output logic [3:0]   data_ce,
   output logic [3:0]   data_we,
   output logic [31:0]  data_addr,
+  output logic [3:0]   data_enable,
   output logic         done
 );
 
@@ -113,6 +114,10 @@ module eps_slice_table (
       end
     end
   end
+
+  // data macro clock enables, from registers alone: the stage-1 read of the bank, or the data write
+  // that data_pending owes it
+  assign data_enable = stage1_bank | {4{data_pending}} & write_bank;
 
   // write progress
   assign write_valid = control_pending | data_pending;

@@ -48,6 +48,8 @@ module daroca_eps (
   logic [15:0]       head_sideband;
   logic              read_first;
   logic              read_last;
+  logic              first_read_enable;
+  logic              last_read_enable;
   logic [511:0]      first_data;
   logic [511:0]      last_data;
   logic              request;
@@ -119,6 +121,7 @@ module daroca_eps (
     .clk          (clk),
     .reset        (core_reset),
     .scan_en      (scan_en),
+    .lookup_valid (head_valid),
     .lookup       (issue),
     .lookup_index (head_nh_index),
     .skip         (skip),
@@ -172,6 +175,8 @@ module daroca_eps (
     .head_sideband    (head_sideband),
     .read_first       (read_first),
     .read_last        (read_last),
+    .first_read_enable (first_read_enable),
+    .last_read_enable (last_read_enable),
     .first_data       (first_data),
     .last_data        (last_data)
   );
@@ -185,6 +190,8 @@ module daroca_eps (
     .head_sideband    (head_sideband),
     .read_first       (read_first),
     .read_last        (read_last),
+    .first_read_enable (first_read_enable),
+    .last_read_enable (last_read_enable),
     .first_data       (first_data),
     .last_data        (last_data),
     .hdr_data         (hdr_data),

@@ -7,6 +7,8 @@ module eps_output (
   input  logic [15:0]  head_sideband,
   output logic         read_first,
   output logic         read_last,
+  output logic         first_read_enable,
+  output logic         last_read_enable,
   input  logic [511:0] first_data,
   input  logic [511:0] last_data,
   output logic [511:0] hdr_data,
@@ -43,6 +45,12 @@ module eps_output (
   assign read = head_complete && occupancy < 3'd3;
   assign read_first = read && two_beats && !first_sent;
   assign read_last = read && !(two_beats && !first_sent);
+
+  // reorder read clock enables, from the read pointer's registers alone (slot head_pointer, beat
+  // first_sent, with the slot's complete flag and sideband): the half of the next beat to be read when
+  // its slot is complete, whether or not the queue has room or hdr_ready is high
+  assign first_read_enable = head_complete && two_beats && !first_sent;
+  assign last_read_enable = head_complete && !(two_beats && !first_sent);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -16,6 +16,8 @@ module eps_reorder (
   output logic [15:0]       head_sideband,
   input  logic              read_first,
   input  logic              read_last,
+  input  logic              first_read_enable,
+  input  logic              last_read_enable,
   output logic [511:0]      first_data,
   output logic [511:0]      last_data
 );
@@ -44,6 +46,8 @@ module eps_reorder (
   logic [5:0]        next_slot;
   logic              closing_head;
   logic              closing_next;
+  logic              first_write_enable;
+  logic              last_write_enable;
 
   // result inputs, all but the data, with valid split by half
   always_ff @(posedge clk) begin
@@ -181,165 +185,218 @@ module eps_reorder (
     end
   end
 
+  // write clock enables, from registers alone: a half's clock runs when a registered candidate of
+  // that half asks for it, which is exactly the cycle of its write
+  assign first_write_enable = |first_candidate;
+  assign last_write_enable = |last_candidate;
+
   // macros 0 to 7 hold first beats, 8 to 15 last beats
   eps_regfile_64x64 u_rob0 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[63:0]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[63:0])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[63:0]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[63:0])
   );
 
   eps_regfile_64x64 u_rob1 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[127:64]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[127:64])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[127:64]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[127:64])
   );
 
   eps_regfile_64x64 u_rob2 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[191:128]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[191:128])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[191:128]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[191:128])
   );
 
   eps_regfile_64x64 u_rob3 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[255:192]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[255:192])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[255:192]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[255:192])
   );
 
   eps_regfile_64x64 u_rob4 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[319:256]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[319:256])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[319:256]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[319:256])
   );
 
   eps_regfile_64x64 u_rob5 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[383:320]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[383:320])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[383:320]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[383:320])
   );
 
   eps_regfile_64x64 u_rob6 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[447:384]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[447:384])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[447:384]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[447:384])
   );
 
   eps_regfile_64x64 u_rob7 (
-    .clk   (clk),
-    .we    (first_write),
-    .waddr (first_slot),
-    .wdata (first_wdata[511:448]),
-    .re    (read_first),
-    .raddr (head_slot),
-    .rdata (first_data[511:448])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (first_write_enable),
+    .we           (first_write),
+    .waddr        (first_slot),
+    .wdata        (first_wdata[511:448]),
+    .read_enable  (first_read_enable),
+    .re           (read_first),
+    .raddr        (head_slot),
+    .rdata        (first_data[511:448])
   );
 
   eps_regfile_64x64 u_rob8 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[63:0]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[63:0])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[63:0]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[63:0])
   );
 
   eps_regfile_64x64 u_rob9 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[127:64]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[127:64])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[127:64]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[127:64])
   );
 
   eps_regfile_64x64 u_rob10 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[191:128]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[191:128])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[191:128]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[191:128])
   );
 
   eps_regfile_64x64 u_rob11 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[255:192]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[255:192])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[255:192]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[255:192])
   );
 
   eps_regfile_64x64 u_rob12 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[319:256]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[319:256])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[319:256]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[319:256])
   );
 
   eps_regfile_64x64 u_rob13 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[383:320]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[383:320])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[383:320]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[383:320])
   );
 
   eps_regfile_64x64 u_rob14 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[447:384]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[447:384])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[447:384]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[447:384])
   );
 
   eps_regfile_64x64 u_rob15 (
-    .clk   (clk),
-    .we    (last_write),
-    .waddr (last_slot),
-    .wdata (last_wdata[511:448]),
-    .re    (read_last),
-    .raddr (head_slot),
-    .rdata (last_data[511:448])
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .write_enable (last_write_enable),
+    .we           (last_write),
+    .waddr        (last_slot),
+    .wdata        (last_wdata[511:448]),
+    .read_enable  (last_read_enable),
+    .re           (read_last),
+    .raddr        (head_slot),
+    .rdata        (last_data[511:448])
   );
 
 endmodule
