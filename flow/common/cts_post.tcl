@@ -44,14 +44,25 @@ proc net_driver {net} {
 }
 
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set leaves [dict create]
 foreach entry $::memory_clocks {
-    lassign $entry inst_name pin net_name
+    lassign $entry inst_name pin net_name memory_name memory_pin
     set net [$block findNet $net_name]
     if {![dict exists $leaves $net_name]} {
         dict set leaves $net_name [leaf_nets $net]
     }
     set iterm [[$block findInst $inst_name] findITerm $pin]
+
+    # a memory's clock gate stands at its clock pin
+    if {$inst_name ne $memory_name} {
+        lassign [[[$block findInst $memory_name] findITerm $memory_pin] getAvgXY] ok x y
+        set gate [$block findInst $inst_name]
+        set gx [expr {min(max($x, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+        set gy [expr {min(max($y, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+        $gate setLocation $gx $gy
+        $gate setPlacementStatus PLACED
+    }
     lassign [$iterm getAvgXY] ok x y
     set best NULL
     set best_distance 1e18
@@ -76,8 +87,7 @@ foreach entry $::memory_clocks {
             set feed [$input getNet]
         }
     }
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $inst_name _]_$pin"]
-    set core [$block getCoreArea]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $memory_name _]_$memory_pin"]
     set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [[$leaf_driver getMaster] getWidth])}]
     set by [expr {min(max($y, [$core yMin]), [$core yMax] - [[$leaf_driver getMaster] getHeight])}]
     $buffer setLocation $bx $by

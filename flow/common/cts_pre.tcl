@@ -1,14 +1,25 @@
 # memories come off the clock before the tree is built and are hung on the register tree after it,
 # because the tree builder would give them a macro tree of their own, clocked well ahead of the
-# registers
+# registers; a memory clock pin behind its own clock gate is held back at the gate's clock input, so
+# that the gate stays with its macro and no tree is built between them
 set ::memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || ![regexp {^fake(ram|regfile)} [$master getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        lappend ::memory_clocks [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-        $iterm disconnect
+        set net [$iterm getNet]
+        set held $iterm
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set held [[$driver getInst] findITerm CLK]
+                $net setSigType CLOCK
+            }
+        }
+        if {[$held getNet] eq "NULL"} continue
+        lappend ::memory_clocks [list [[$held getInst] getName] [[$held getMTerm] getName] [[$held getNet] getName] \
+            [$inst getName] [[$iterm getMTerm] getName]]
+        $held disconnect
     }
 }
 puts "clock tree: [llength $::memory_clocks] memory clock pins held back"
