@@ -54,10 +54,12 @@ foreach entry $::memory_clocks {
     }
     set iterm [[$block findInst $inst_name] findITerm $pin]
 
-    # a memory's clock gate stands at its clock pin
+    # a memory's clock gate stands at its clock pin, in a strong cell: the pin's 25 fF took the RTL's
+    # ICGx2 to about 120 ps of slew and 80 ps of delay at SS, and an ICGx8DC drives it in about 33
     if {$inst_name ne $memory_name} {
         lassign [[[$block findInst $memory_name] findITerm $memory_pin] getAvgXY] ok x y
         set gate [$block findInst $inst_name]
+        $gate swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
         set gx [expr {min(max($x, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
         set gy [expr {min(max($y, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
         $gate setLocation $gx $gy

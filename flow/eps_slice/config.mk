@@ -52,6 +52,7 @@ export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export MEMORY_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export FREE_SCAN_MODE = 1
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
