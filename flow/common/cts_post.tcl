@@ -46,6 +46,7 @@ proc net_driver {net} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set leaves [dict create]
+set direct 0
 foreach entry $::memory_clocks {
     lassign $entry inst_name pin net_name memory_name memory_pin
     set net [$block findNet $net_name]
@@ -89,6 +90,16 @@ foreach entry $::memory_clocks {
             set feed [$input getNet]
         }
     }
+
+    # a gate whose macro must not be clocked later than its own buffer would clock it takes the
+    # buffer's place: the result paths into the reorder memories carried 4,081 hold buffers in
+    # release 1.4, and a gate behind a buffer put their write clocks another 35 ps later
+    if {[info exists ::env(MEMORY_GATE_DIRECT)] && $inst_name ne $memory_name
+        && [regexp "^($::env(MEMORY_GATE_DIRECT))\$" $memory_name/$memory_pin]} {
+        $iterm connect $feed
+        incr direct
+        continue
+    }
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_memory_[regsub -all {[^A-Za-z0-9]} $memory_name _]_$memory_pin"]
     set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [[$leaf_driver getMaster] getWidth])}]
     set by [expr {min(max($y, [$core yMin]), [$core yMax] - [[$leaf_driver getMaster] getHeight])}]
@@ -105,7 +116,7 @@ foreach entry $::memory_clocks {
     }
     $iterm connect $clock_net
 }
-puts "clock tree: [llength $::memory_clocks] memory clock pins on buffers of the register tree"
+puts "clock tree: [llength $::memory_clocks] memory clock pins on the register tree, $direct of them through a gate on a leaf buffer's input"
 global_connect
 detailed_placement
 

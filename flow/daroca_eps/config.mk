@@ -51,6 +51,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export MEMORY_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export MEMORY_GATE_DIRECT = u_reorder\.u_rob[0-9]+\.u_macro/wclk
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export SLICE_CLOCK_LEAD = 22
 export HEADER_GATE_DELAY = 25
