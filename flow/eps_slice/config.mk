@@ -22,6 +22,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # floorplan
 export SLICE_CORE_HEIGHT = 241.92
+export SLICE_CORE_WIDTH = 126.144
 export SLICE_UTILIZATION = 0.56
 export SLICE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl

@@ -31,6 +31,13 @@ set width [expr {($macro_area + $cell_area) / $::env(SLICE_UTILIZATION) / $heigh
 set step 0.432
 set width [expr {ceil($width / $step) * $step}]
 
+# the outline of RTL freeze stays, now that the memory clock gates have taken the measured width one
+# step past it
+if {[info exists ::env(SLICE_CORE_WIDTH)]} {
+    puts [format "slice core: %.3f um wide from the measured area, held at %.3f um" $width $::env(SLICE_CORE_WIDTH)]
+    set width $::env(SLICE_CORE_WIDTH)
+}
+
 set ::env(DIE_AREA) [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 puts [format "slice core %.3f x %.3f um: macros %.0f um2, cells with scan %.0f um2" \
