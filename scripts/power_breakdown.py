@@ -299,6 +299,36 @@ else:
     print(f"  sign-off power_mw {figures['power_mw']:.3f}: the sum {difference(total)} from it")
 print(f"  of the spares, their flip-flops' clock pins {spare_clock_pins:.3f} mW")
 
+# memory clock pins: two transitions of a pin make one clocked cycle
+activity = {}
+for line in open(f"{args.run}/activity/activity.tcl"):
+    match = re.match(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', line)
+    if match:
+        activity[plain(match.group(1))] = float(match.group(2))
+if "period_ns" not in figures:
+    sys.exit(f"FAIL power breakdown: no period_ns in {args.run}/report.json")
+cycles_per_second = 1e9 / figures["period_ns"]
+groups = defaultdict(list)
+for name, master in components.items():
+    if not MEMORIES.match(master):
+        continue
+    for pin in ("clk", "wclk", "rclk"):
+        key = f"{name}.{pin}"
+        if key not in activity and master.startswith("fakeregfile") == (pin == "clk"):
+            continue
+        if key not in activity:
+            sys.exit(f"FAIL power breakdown: no activity for the memory clock pin {key}")
+        group = re.sub(r"\d+", "N", name.rsplit(".", 1)[0])
+        groups[(master, group, pin)].append(activity[key] / cycles_per_second / 2)
+print("memory clock pins, clocked cycles per cycle of clk on the workload")
+print(f"  {'memories':<44} {'pin':<5} {'pins':>5} {'each, mean':>11} {'all':>7}")
+clocked = 0.0
+for (master, group, pin), values in sorted(groups.items()):
+    clocked += sum(values)
+    print(f"  {group + ' (' + master + ')':<44} {pin:<5} {len(values):>5} {sum(values) / len(values):>11.3f} {sum(values):>7.2f}")
+pins = sum(len(values) for values in groups.values())
+print(f"  {'every memory clock pin':<50} {pins:>5} {clocked / pins if pins else 0:>11.3f} {clocked:>7.2f}")
+
 print(f"combinational logic by unit: {len(kept_logic)} synthesized cells kept, {agree} of them in the same units' cones in the synthesized netlist")
 logic_total = sum(total_of(values) for values in by_unit.values())
 for unit in sorted(by_unit, key=lambda unit: -total_of(by_unit[unit])):
