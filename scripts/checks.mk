@@ -10,6 +10,7 @@ SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
 .PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs slice-pin-pads
+.PHONY: gate-checks
 
 # every check runs, and the target fails if one of them does
 checks:
@@ -195,3 +196,47 @@ bench-seeds: $(CELL_MODELS) eco-sources
 	$(PYTHON) scripts/bench_seeds.py --revision base design.json --revision eco $(ECO_TOP_DESIGN) \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --seeds $(BENCH_SEEDS) --jobs $(BENCH_SEEDS_JOBS) \
 	  --work $(BUILD)/bench_seeds --simulate '$(bench_command)'
+
+# the memory gate checker, bound into the RTL of both levels, on every run of the bench in both
+# revisions; sign-off's bench may not bind into the design, so the checker runs only here
+GATES := $(CHECKS)/gates
+GATE_CHECKER := tb/checks/eps_memory_gates.sv
+bench_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+bench_runs = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+bench_period = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
+
+# $(call bench_run,FILE_LIST,PLUSARGS): one run of the testbench at RTL at the top's period
+bench_run = $(subst {files},$(1),$(subst {top},daroca_eps_tb,$(subst {timescale},1ns/1ps,$(subst {plusargs},$(2) +period_ns=$(call bench_period,design.json),$(bench_command)))))
+
+# $(call bench_passed,LOG): exit 0 already seen, the last line is BENCH PASS and nothing failed
+bench_passed = tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -qE '^(ERROR|BENCH FAIL)' $(1)
+
+# $(call gate_runs,REVISION,DESCRIPTION,FILES): each run of a description, its covers and its verdict
+define gate_runs
+	@mkdir -p $(GATES)/$(1)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(GATES)/$(1)/files.f
+	@for run in $(call bench_runs,$(2)); do \
+	  log=$(GATES)/$(1)/$$(echo $$run | tr -d + | tr =, __).log; \
+	  if $(call bench_run,$(GATES)/$(1)/files.f,$$(echo $$run | tr , ' ')) > $$log 2>&1 && $(call bench_passed,$$log); then \
+	    echo "pass $(1) $$run"; \
+	  else \
+	    echo "FAIL $(1) $$run: $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $$log)"; echo 1 >> $(GATES)/failed; \
+	  fi; \
+	  grep '^memory gates: cover' $$log | sed 's/^memory gates: /    /'; \
+	done
+endef
+
+HARD_CASES := 'first-half read after a one-beat header, hdr_ready 1' 'first-half read after a one-beat header, hdr_ready 0'
+
+gate-checks: $(CELL_MODELS) eco-sources
+	@rm -f $(GATES)/failed
+	$(call gate_runs,base,design.json,$(TOP_RTL) $(call bench_files,design.json) $(GATE_CHECKER))
+	$(call gate_runs,eco,$(ECO_TOP_DESIGN),$(call design_files,$(ECO_TOP_DESIGN)) $(call bench_files,$(ECO_TOP_DESIGN)) \
+	  $(ECO_SRC)/$(GATE_CHECKER))
+	@status=0; \
+	for cover in $(HARD_CASES); do \
+	  runs=$$(grep -l "cover $$cover," $(GATES)/base/*.log | xargs -r -n 1 basename | tr '\n' ' '); \
+	  if [ -n "$$runs" ]; then echo "cover $$cover: $$runs"; else echo "FAIL cover $$cover: no run of the base"; status=1; fi; \
+	done; \
+	if [ -f $(GATES)/failed ]; then echo "FAIL gate checks: $$(wc -l < $(GATES)/failed) runs failed"; exit 1; fi; \
+	exit $$status
