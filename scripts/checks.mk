@@ -10,7 +10,7 @@ SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
 .PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs slice-pin-pads
-.PHONY: gate-checks
+.PHONY: gate-checks gate-selftest
 
 # every check runs, and the target fails if one of them does
 checks:
@@ -185,6 +185,7 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	  tb/mutants/issue_reset_check.sv,mutant_proof,prove FAIL); \
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
+	$(gate_selftest); \
 	exit $$status
 
 # every bench run of both revisions at RTL over seeds 1 to BENCH_SEEDS, outside CI
@@ -239,4 +240,48 @@ gate-checks: $(CELL_MODELS) eco-sources
 	  if [ -n "$$runs" ]; then echo "cover $$cover: $$runs"; else echo "FAIL cover $$cover: no run of the base"; status=1; fi; \
 	done; \
 	if [ -f $(GATES)/failed ]; then echo "FAIL gate checks: $$(wc -l < $(GATES)/failed) runs failed"; exit 1; fi; \
+	exit $$status
+
+# the checker refuses a gate held open and an enable one cycle late, and the bench refuses macros that
+# take their inputs after the registers have changed, while the same gate without the delay passes
+GATE_SELFTEST := $(SELFTEST)/gates
+GATE_WRAPPERS := $(addprefix rtl/common/,eps_sram_256x128.sv eps_sram_256x32.sv eps_sram_256x64.sv eps_regfile_64x64.sv)
+gate_bench_files = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(call bench_files,design.json)
+
+# $(call expect_bench,NAME,FILES,PASS_OR_MESSAGE): a workload run on a file list passes, or fails with
+# the message in its log
+define expect_bench
+printf '%s\n' $(2) > $(GATE_SELFTEST)/$(1).f; \
+if $(call bench_run,$(GATE_SELFTEST)/$(1).f,+test=workload) > $(GATE_SELFTEST)/$(1).log 2>&1 && $(call bench_passed,$(GATE_SELFTEST)/$(1).log); then \
+  if [ '$(3)' = pass ]; then echo "selftest $(1): passed"; else echo "FAIL selftest $(1): the bench passed"; status=1; fi; \
+elif [ '$(3)' = pass ]; then \
+  echo "FAIL selftest $(1): $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $(GATE_SELFTEST)/$(1).log)"; status=1; \
+elif grep -q '$(3)' $(GATE_SELFTEST)/$(1).log; then \
+  grep -m 1 '$(3)' $(GATE_SELFTEST)/$(1).log | sed 's/^/    /'; echo "selftest $(1): refused its bad input"; \
+else \
+  echo "FAIL selftest $(1): failed without '$(3)'"; tail -3 $(GATE_SELFTEST)/$(1).log; status=1; \
+fi
+endef
+
+gate_selftest = mkdir -p $(GATE_SELFTEST); \
+	sed 's/\.clock_enable (bank_enable\[2\])/.clock_enable (1'"'"'b1)/' rtl/top/eps_nexthop.sv > $(GATE_SELFTEST)/eps_nexthop.sv; \
+	$(call expect_bench,gate_open,$(call gate_bench_files,$(subst rtl/top/eps_nexthop.sv,$(GATE_SELFTEST)/eps_nexthop.sv,$(TOP_RTL)) \
+	  $(GATE_CHECKER)),u_nexthop2/clk: clock enable 1 where the specification gives 0); \
+	sed 's/^  assign data_enable = \(.*\);/  always_ff @(posedge clk) data_enable <= {4{reset_n}} \& (\1);/' rtl/slice/eps_slice_table.sv \
+	  > $(GATE_SELFTEST)/eps_slice_table.sv; \
+	$(call expect_bench,gate_late,$(call gate_bench_files,$(subst rtl/slice/eps_slice_table.sv,$(GATE_SELFTEST)/eps_slice_table.sv,$(TOP_RTL)) \
+	  $(GATE_CHECKER)),u_data_.*/clk: access with the clock enable 0); \
+	for kind in continuous late; do \
+	  for wrapper in $(GATE_WRAPPERS); do \
+	    sed "s/eps_clock_gate u_/macro_gate_$$kind u_/" $$wrapper > $(GATE_SELFTEST)/$${kind}_$$(basename $$wrapper); \
+	  done; \
+	done; \
+	$(call expect_bench,gate_order_continuous,$(call gate_bench_files,$(foreach file,$(TOP_RTL),$(if $(filter $(file),$(GATE_WRAPPERS)),$(GATE_SELFTEST)/continuous_$(notdir $(file)),$(file))) \
+	  tests/cases/macro_clock_gates.sv),pass); \
+	$(call expect_bench,gate_order_late,$(call gate_bench_files,$(foreach file,$(TOP_RTL),$(if $(filter $(file),$(GATE_WRAPPERS)),$(GATE_SELFTEST)/late_$(notdir $(file)),$(file))) \
+	  tests/cases/macro_clock_gates.sv),BENCH FAIL: mismatch)
+
+gate-selftest: $(CELL_MODELS)
+	@status=0; \
+	$(gate_selftest); \
 	exit $$status
