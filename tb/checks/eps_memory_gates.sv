@@ -284,7 +284,6 @@ endmodule
 module eps_memory_gates_table (
   input logic       clk,
   input logic       reset_n,
-  input logic       commit,
   input logic       data_pending,
   input logic       control_pending,
   input logic [9:0] write_entry
@@ -316,13 +315,11 @@ module eps_memory_gates_table (
     end
   end
 
-  // reset edges that meet a commit in the input register or a write not yet done
+  // a write not yet done at a reset edge; a commit never meets one in the input register, since the
+  // slice's reset follows the top's by the depth of the table ports
   always @(posedge clk) begin
-    if (reset_n === 1'b0 && armed[level]) begin
-      if (commit === 1'b1) count_cover("commit at a slice reset edge", slice);
-      if (control_pending === 1'b1 || data_pending === 1'b1) begin
-        count_cover("table write pending at a slice reset edge", slice);
-      end
+    if (reset_n === 1'b0 && armed[level] && (control_pending === 1'b1 || data_pending === 1'b1)) begin
+      count_cover("table write pending at a slice reset edge", slice);
     end
   end
 
@@ -507,7 +504,6 @@ bind eps_slice_pending eps_memory_gates_pending u_gate_check (
 bind eps_slice_table eps_memory_gates_table u_gate_check (
   .clk             (clk),
   .reset_n         (reset_n),
-  .commit          (commit),
   .data_pending    (data_pending),
   .control_pending (control_pending),
   .write_entry     (write_entry)
