@@ -206,36 +206,44 @@ bench_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(o
 bench_runs = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
 bench_period = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
 
-# $(call bench_run,FILE_LIST,PLUSARGS): one run of the testbench at RTL at the top's period
-bench_run = $(subst {files},$(1),$(subst {top},daroca_eps_tb,$(subst {timescale},1ns/1ps,$(subst {plusargs},$(2) +period_ns=$(call bench_period,design.json),$(bench_command)))))
+# $(call bench_run,FILE_LIST,PLUSARGS[,TOP]): one run of a testbench at RTL at the top's period
+bench_run = $(subst {files},$(1),$(subst {top},$(or $(3),daroca_eps_tb),$(subst {timescale},1ns/1ps,$(subst {plusargs},$(2) +period_ns=$(call bench_period,design.json),$(bench_command)))))
 
 # $(call bench_passed,LOG): exit 0 already seen, the last line is BENCH PASS and nothing failed
 bench_passed = tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -qE '^(ERROR|BENCH FAIL)' $(1)
 
-# $(call gate_runs,REVISION,DESCRIPTION,FILES): each run of a description, its covers and its verdict
+# $(call gate_run,REVISION,NAME,PLUSARGS,TOP): one run and its covers
+gate_run = log=$(GATES)/$(1)/$(2).log; \
+	if $(call bench_run,$(GATES)/$(1)/$(4).f,$(3),$(4)) > $$log 2>&1 && $(call bench_passed,$$log); then \
+	  echo "pass $(1) $(2)"; \
+	else \
+	  echo "FAIL $(1) $(2): $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $$log)"; echo 1 >> $(GATES)/failed; \
+	fi; \
+	grep '^memory gates: cover' $$log | sed 's/^memory gates: /    /'
+
+# $(call gate_runs,REVISION,DESCRIPTION,RTL,CHECKER): each run of a description's bench, then the
+# commit reset bench
 define gate_runs
 	@mkdir -p $(GATES)/$(1)
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3) > $(GATES)/$(1)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3) $(call bench_files,$(2)) $(4) > $(GATES)/$(1)/daroca_eps_tb.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(3) $(filter %/eps_model_pkg.sv %/eps_model_slice.sv %/eps_model.sv,$(call bench_files,$(2))) \
+	  $(COMMIT_RESET_BENCH) $(4) > $(GATES)/$(1)/commit_reset_tb.f
 	@for run in $(call bench_runs,$(2)); do \
-	  log=$(GATES)/$(1)/$$(echo $$run | tr -d + | tr =, __).log; \
-	  if $(call bench_run,$(GATES)/$(1)/files.f,$$(echo $$run | tr , ' ')) > $$log 2>&1 && $(call bench_passed,$$log); then \
-	    echo "pass $(1) $$run"; \
-	  else \
-	    echo "FAIL $(1) $$run: $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $$log)"; echo 1 >> $(GATES)/failed; \
-	  fi; \
-	  grep '^memory gates: cover' $$log | sed 's/^memory gates: /    /'; \
+	  $(call gate_run,$(1),$$(echo $$run | tr -d + | tr =, __),$$(echo $$run | tr , ' '),daroca_eps_tb); \
 	done
+	@$(call gate_run,$(1),commit_reset,+seed=1,commit_reset_tb)
 endef
 
-HARD_CASES := 'first-half read after a one-beat header, hdr_ready 1' 'first-half read after a one-beat header, hdr_ready 0'
+COMMIT_RESET_BENCH := tests/commit_reset_tb.sv
+GATE_COVERS := 'first-half read after a one-beat header, hdr_ready 1' 'first-half read after a one-beat header, hdr_ready 0' \
+	'macro write at a reset edge, slice'
 
 gate-checks: $(CELL_MODELS) eco-sources
 	@rm -f $(GATES)/failed
-	$(call gate_runs,base,design.json,$(TOP_RTL) $(call bench_files,design.json) $(GATE_CHECKER))
-	$(call gate_runs,eco,$(ECO_TOP_DESIGN),$(call design_files,$(ECO_TOP_DESIGN)) $(call bench_files,$(ECO_TOP_DESIGN)) \
-	  $(ECO_SRC)/$(GATE_CHECKER))
+	$(call gate_runs,base,design.json,$(TOP_RTL),$(GATE_CHECKER))
+	$(call gate_runs,eco,$(ECO_TOP_DESIGN),$(call design_files,$(ECO_TOP_DESIGN)),$(ECO_SRC)/$(GATE_CHECKER))
 	@status=0; \
-	for cover in $(HARD_CASES); do \
+	for cover in $(GATE_COVERS); do \
 	  runs=$$(grep -l "cover $$cover," $(GATES)/base/*.log | xargs -r -n 1 basename | tr '\n' ' '); \
 	  if [ -n "$$runs" ]; then echo "cover $$cover: $$runs"; else echo "FAIL cover $$cover: no run of the base"; status=1; fi; \
 	done; \
@@ -248,11 +256,11 @@ GATE_SELFTEST := $(SELFTEST)/gates
 GATE_WRAPPERS := $(addprefix rtl/common/,eps_sram_256x128.sv eps_sram_256x32.sv eps_sram_256x64.sv eps_regfile_64x64.sv)
 gate_bench_files = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(call bench_files,design.json)
 
-# $(call expect_bench,NAME,FILES,PASS_OR_MESSAGE): a workload run on a file list passes, or fails with
-# the message in its log
+# $(call expect_bench,NAME,FILES,PASS_OR_MESSAGE[,TOP]): a workload run of a bench on a file list
+# passes, or fails with the message in its log
 define expect_bench
 printf '%s\n' $(2) > $(GATE_SELFTEST)/$(1).f; \
-if $(call bench_run,$(GATE_SELFTEST)/$(1).f,+test=workload) > $(GATE_SELFTEST)/$(1).log 2>&1 && $(call bench_passed,$(GATE_SELFTEST)/$(1).log); then \
+if $(call bench_run,$(GATE_SELFTEST)/$(1).f,+test=workload +seed=1,$(4)) > $(GATE_SELFTEST)/$(1).log 2>&1 && $(call bench_passed,$(GATE_SELFTEST)/$(1).log); then \
   if [ '$(3)' = pass ]; then echo "selftest $(1): passed"; else echo "FAIL selftest $(1): the bench passed"; status=1; fi; \
 elif [ '$(3)' = pass ]; then \
   echo "FAIL selftest $(1): $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $(GATE_SELFTEST)/$(1).log)"; status=1; \
