@@ -250,11 +250,13 @@ gate-checks: $(CELL_MODELS) eco-sources
 	if [ -f $(GATES)/failed ]; then echo "FAIL gate checks: $$(wc -l < $(GATES)/failed) runs failed"; exit 1; fi; \
 	exit $$status
 
-# the checker refuses a gate held open and an enable one cycle late, and the bench refuses macros that
-# take their inputs after the registers have changed, while the same gate without the delay passes
+# the checker refuses a gate held open, an enable one cycle late and a write term that the slice's reset
+# clears while the write goes on, and the bench refuses macros that take their inputs after the
+# registers have changed, while the same gate without the delay passes
 GATE_SELFTEST := $(SELFTEST)/gates
 GATE_WRAPPERS := $(addprefix rtl/common/,eps_sram_256x128.sv eps_sram_256x32.sv eps_sram_256x64.sv eps_regfile_64x64.sv)
 gate_bench_files = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(call bench_files,design.json)
+commit_reset_files = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(filter tb/model/%,$(call bench_files,design.json)) $(COMMIT_RESET_BENCH)
 
 # $(call expect_bench,NAME,FILES,PASS_OR_MESSAGE[,TOP]): a workload run of a bench on a file list
 # passes, or fails with the message in its log
@@ -279,6 +281,10 @@ gate_selftest = mkdir -p $(GATE_SELFTEST); \
 	  > $(GATE_SELFTEST)/eps_slice_table.sv; \
 	$(call expect_bench,gate_late,$(call gate_bench_files,$(subst rtl/slice/eps_slice_table.sv,$(GATE_SELFTEST)/eps_slice_table.sv,$(TOP_RTL)) \
 	  $(GATE_CHECKER)),u_data_.*/clk: access with the clock enable 0); \
+	sed 's/^  assign data_enable = stage1_bank | {4{data_pending}}/  assign data_enable = stage1_bank | {4{data_pending \& reset_n}}/' \
+	  rtl/slice/eps_slice_table.sv > $(GATE_SELFTEST)/eps_slice_table_reset.sv; \
+	$(call expect_bench,gate_reset,$(call commit_reset_files,$(subst rtl/slice/eps_slice_table.sv,$(GATE_SELFTEST)/eps_slice_table_reset.sv,$(TOP_RTL)) \
+	  $(GATE_CHECKER)),u_data_.*/clk: access with the clock enable 0,commit_reset_tb); \
 	for kind in continuous late; do \
 	  for wrapper in $(GATE_WRAPPERS); do \
 	    sed "s/eps_clock_gate u_/macro_gate_$$kind u_/" $$wrapper > $(GATE_SELFTEST)/$${kind}_$$(basename $$wrapper); \
