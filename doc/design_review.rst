@@ -254,3 +254,37 @@ reviewed against the budgets. These are the review's findings 24 to 30, numbered
      - minor
      - Flat timing runs at both periods for both revisions, and its worst group is part of the deficit list.
      - flat timing in runs r37 and r39
+
+Review of the memory clock gating for release 1.5
+-------------------------------------------------
+
+The plan to gate each macro clock pin for power was reviewed against the floorplan, the cycle timing and the power goals. These are the review's findings 31 to 35, numbered on from the lists above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46. One gate per reorder half cannot stand beside its memories. The eight macros of a half are one per pair, spread over about 505 um of the south edge, so one gated net would run up to 250 um each way and give eight memories one arrival, while release 1.3 closed the result beats only with each memory's own arrival.
+     - serious
+     - A gate per macro clock pin, placed at the pin and driving it alone, each a sink of the top's tree with an arrival of its own. The write clocks' gates take the place of the leaf buffer copies, so that the write clocks keep release 1.4's arrival, and each half's enable fans out along the edge from the registered candidates (no enable register per pair was needed).
+     - the result beat and reorder read path groups at both grades and the hold buffers at the slice result pins (``make slice-pin-pads``), runs r54 and r55
+   * - 47. The reorder read enable was defined on the head slot, but reads run one beat ahead of it. With a one-beat header in slot S and a complete two-beat header in S+1, S+1's first beat is read from the first half in the cycle after S is read, while the head is still S and its beat lies in the last half.
+     - serious
+     - The read enables use the read pointer (slot ``hp`` and the beat of the next read) with that slot's complete flag, and leave out the queue's room and ``hdr_ready``.
+     - the memory gate checker's covers of a one-beat header followed by a two-beat header with ``hdr_ready`` high and low at the boundary, reached by the base bench's ``backpressure`` and ``random`` runs (``make gate-checks``)
+   * - 48. The power goals did not nest: four slices at their 66.0 mW goal left the top's own part 2.0 mW of a 350.0 mW top goal.
+     - minor
+     - The top's goal is four slice goals and its own estimate with 5%, 352.2 mW at 1.05 GHz and 384.4 mW at 1.15 GHz.
+     - sign-off's power goal at both levels and grades, run r55
+   * - 49. The order of the gated clock against the registers is not fixed in netlist simulation without delays: the gated clock can reach the macro model after the registers have changed its inputs in the same time step.
+     - minor
+     - The gate's output is a continuous assignment in the RTL and in the kit cell's model, and the project's netlist simulations give register outputs a delay.
+     - the self-test in which macro gates that rise 1 ps after ``clk`` fail the bench's cycle comparison while the same gates without the delay pass (``make gate-selftest``)
+   * - 50. A reset could clear a gate's write term but not the write that it serves, so that a data pair is written with its clock stopped.
+     - minor
+     - The write term of every enable is the register that drives the macro's ``we``.
+     - the checker's access-without-enable assertion in the commit reset bench, which resets the core in the cycles around a commit, and its self-test with a write term that the slice's reset clears (``make gate-checks``, ``make gate-selftest``)

@@ -241,7 +241,7 @@ The sixteen clock gates of the header output register take ``hdr_ready`` at thei
 
 Each reorder memory captures its writes at ``wclk`` and launches its reads at ``rclk``. The result beats from the far slices set the top's worst setup, and the latest memory captured its writes about 145 ps after the middle of the memories' range in release 1.2. So where the tree stage's estimate reads a memory's write setup under 30 ps (``REORDER_WRITE_GOAL``) and its write hold leaves room (the shift at FF is taken as 0.6 of that at SS), its ``wclk`` gets BUFx12f delay buffers by up to 40 ps. Its ``rclk`` stays on the copy of the nearest leaf buffer, with the reads.
 
-The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). It was 465.3 to 738.3 ps in release 1.1 (run r28) and 509.4 to 798.7 ps in release 1.2 (run r33), and it is 492.0 to 741.9 ps in release 1.3 (run r39). A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. Release 1.2's tree was deeper than release 1.1's (the top's registers 47 ps later) because of the top's spare flip-flops. They stand at the points of the spare pool's grid, away from the other registers, and the tree builder reached out to them: on release 1.2's placement the tree stage's estimate gave a latency of 395 to 749 ps with them on the tree and 327 to 670 ps with them held off (run r38), while the slices' own views had become shallower (308 ps to their latest register at SS, against 322 ps in release 1.1). Release 1.3 keeps the spares on the tree. Held off it and hung on the nearest leaf afterwards, they made the top's registers 44 ps earlier at sign-off, but the header registers then stood 45.8 ps after the mean, over the 5% limit, and ``hdr_ready`` missed by 32 ps (run r38), since the offsets above are set for the tree as it is. The memories' clock pins hang on copies of the leaf buffers nearest them, added after the tree is built, and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers.
+The insertion delay of ``clk`` runs from the pin to the earliest and the latest clock pin inside the top, the slices' internal trees included (the project's clock-tree check at SS with the 5% derates). It was 465.3 to 738.3 ps in release 1.1 (run r28) and 509.4 to 798.7 ps in release 1.2 (run r33), and it is 492.0 to 741.9 ps in release 1.3 (run r39). A slice's own tree takes about 260 ps from its clock pin to the mean of its registers, the top's registers are balanced to that mean, and the slices' clock pins are reached about 390 to 440 ps after the top's pin, through the M7 trunk, the strip's branches and the balancing delay buffers. Release 1.2's tree was deeper than release 1.1's (the top's registers 47 ps later) because of the top's spare flip-flops. They stand at the points of the spare pool's grid, away from the other registers, and the tree builder reached out to them: on release 1.2's placement the tree stage's estimate gave a latency of 395 to 749 ps with them on the tree and 327 to 670 ps with them held off (run r38), while the slices' own views had become shallower (308 ps to their latest register at SS, against 322 ps in release 1.1). Release 1.3 keeps the spares on the tree. Held off it and hung on the nearest leaf afterwards, they made the top's registers 44 ps earlier at sign-off, but the header registers then stood 45.8 ps after the mean, over the 5% limit, and ``hdr_ready`` missed by 32 ps (run r38), since the offsets above are set for the tree as it is. The memories' clock gates hang on copies of the leaf buffers nearest them, added after the tree is built (the reorder write clocks' gates on the leaf buffers' inputs, section "Memory clock gates"), and the sixteen reorder memories, which stand along 480 um of the south edge, are reached over a wider spread than the registers.
 
 The top's power grid ends in vertical M9 straps, which are the block's supply pins under the chip's bumps. The top is fed from a bump grid over the block, each rail's bumps 43.2 um apart on a staggered grid, and its source points model the bumps' positions and size: each 16 um pad feeds its strap at three points 6 um apart. From release 1.1 the rows start 10.8 um above the south edge, so that eight rows fit in 328 um and each rail has 124 bumps (release 1.0: rows from 21.6 um, 128 and 132 bumps on 696 x 348 um). ``scripts/bump_map.py`` writes the map into the sign-off configurations from the outline.
 
@@ -324,7 +324,7 @@ The thread context loads in every cycle and stays ungated. No other register is 
 
 In the sustained workload (64-byte headers of four entries, four entries per cycle) a slice reads one bank per cycle, so two of its eight data pins and at most two of its four control pins are clocked; the next-hop table reads one bank; and the reorder buffer writes and reads only its last half, 8 of 16 write pins and 8 of 16 read pins. The power goals of release 1.5 rest on these counts: 66.0 mW for a slice and 352.2 mW for the top with its slices at 1.05 GHz, and 72.0 mW and 384.4 mW at 1.15 GHz.
 
-Each gate stands beside its macro's clock pin and drives that pin alone, and each gate's clock input is a sink of its level's tree, so every macro keeps a clock arrival of its own, set from its own setup and hold slack (section "Clock, power and scan"). The gate adds its own delay, about 25 to 35 ps at SS, ahead of the macro's clock pin.
+Each gate stands beside its macro's clock pin and drives that pin alone, and each gate's clock input is a sink of its level's tree, so every macro keeps a clock arrival of its own, set from its own setup and hold slack (section "Clock, power and scan"). The RTL instantiates an ICGx2, and the layout flow makes each memory gate an ICGx8DC when it places it, since a macro clock pin loads the gate with about 25 fF: the ICGx2 took about 80 ps with 120 ps of slew at SS, and the ICGx8DC takes about 33 ps. The slices' gates and the reorder read clocks' gates are fed by their own copies of the nearest leaf buffer of the tree, so the gate's delay comes on top of the leaf's. The reorder write clocks' gates take the place of those copies and are fed from the leaf buffer's input, so that the write clocks keep release 1.4's arrival and the hold that the result paths need does not grow by the gate's delay. With gates behind copies, the trial build of run r54 carried 9,099 hold buffers at the slice result pins, against 4,081 in release 1.4.
 
 In simulation the gated memory clock rises in the same time step as ``clk``, and the macros must take the values from before the edge. The gate's output follows its inputs by continuous assignment, in the kit cell's model and in the RTL, and the project's netlist simulations give register outputs a delay.
 
