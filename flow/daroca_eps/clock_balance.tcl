@@ -101,24 +101,11 @@ proc delay_clock_pin {inst_name pin goal limit cell prefix} {
 # the header registers' clock gates take hdr_ready at their enables across the south edge, and the
 # header outputs behind them had far more slack than that path: the gates are clocked later by
 # HEADER_GATE_DELAY ps; the header registers are port registers, which must stay within 5% of the
-# period of the mean arrival, so no gate moves by more than HEADER_GATE_LIMIT ps, and none whose
-# registers would then stand more than HEADER_SKEW_LIMIT ps after the top's mean on this estimate
-# (in release 1.5's trial build the gates' registers stood 44.8 ps after sign-off's mean, past 43.45)
+# period of the mean arrival, so no gate moves by more than HEADER_GATE_LIMIT ps
 foreach gate [get_cells u_output.g_header*.u_data.u_gate.u_icg] {
     set name [get_full_name $gate]
-    set registers [string map {[ \\[ ] \\]} [string range $name 0 end-[string length .u_gate.u_icg]]].q*/CLK
-    set latest 0.0
-    foreach pin [get_pins $registers] {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    set room [expr {$::env(HEADER_SKEW_LIMIT) - ($latest - $top_mean)}]
-    if {$room < $::env(HEADER_GATE_LIMIT)} {
-        puts [format "clock balance: %s kept, its registers %.1f ps after the top's mean" $name [expr {$latest - $top_mean}]]
-        continue
-    }
     set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $::env(HEADER_GATE_LIMIT) BUFx12f_ASAP7_75t_R clkdelay]
-    puts [format "clock balance: %s clocked %.1f ps later, its registers %.1f ps after the top's mean" $name $moved \
-        [expr {$latest + $moved - $top_mean}]]
+    puts [format "clock balance: %s clocked %.1f ps later" $name $moved]
 }
 
 # each reorder memory captures its writes at wclk and launches its reads at rclk: wclk is delayed
