@@ -91,11 +91,35 @@ proc delay_clock_pin {inst_name pin goal limit cell prefix} {
         [$iterm getNet] setSigType CLOCK
         estimate_parasitics -placement
         set now [expr {[get_property $sta_pin arrival_max_rise] - $start}]
+
+        # a step past the limit is taken back: a first step of up to 38.5 ps put header registers
+        # 44.8 ps after the port registers' mean at sign-off, past the 43.45 ps allowed
+        if {$now > $limit} {
+            remove_delay_buffer ${prefix}_$tag $iterm
+            estimate_parasitics -placement
+            break
+        }
         set last_step [expr {$now - $moved}]
         set moved $now
         incr step
     }
     return $moved
+}
+
+proc remove_delay_buffer {name load} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    set output [$load getNet]
+    set input NULL
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        }
+    }
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
 }
 
 # the header registers' clock gates take hdr_ready at their enables across the south edge, and the
