@@ -95,7 +95,7 @@ proc delay_clock_pin {inst_name pin goal limit cell prefix} {
         # a step past the limit is taken back: a first step of up to 38.5 ps put header registers
         # 44.8 ps after the port registers' mean at sign-off, past the 43.45 ps allowed
         if {$now > $limit} {
-            remove_delay_buffer ${prefix}_$tag $iterm
+            remove_delay_buffer $iterm
             estimate_parasitics -placement
             break
         }
@@ -106,10 +106,14 @@ proc delay_clock_pin {inst_name pin goal limit cell prefix} {
     return $moved
 }
 
-proc remove_delay_buffer {name load} {
-    set block [ord::get_db_block]
-    set buffer [$block findInst $name]
+proc remove_delay_buffer {load} {
     set output [$load getNet]
+    set buffer NULL
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
     set input NULL
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
