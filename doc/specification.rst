@@ -221,6 +221,8 @@ Slice
 
 The slice core was planned at 160 x 242 um: 12,640 um2 of macros and about 9,000 um2 of placed cells at 56% utilization. The outline is set from the measured cell area at RTL freeze. A bank column of data-low macro, control macro and data-high macro is 84 + 42 + 84 = 210 um high, and with the 16 um pin band that is 226 um. The rest of the height is room for the center column's logic, and the width follows from the measured area at 56%. Each bank is one such column, with the control macro in the middle. Bank 0 stands at the west edge and bank 3 at the east edge, and banks 1 and 2 stand about 23 um inside them, so that the outer banks have a channel for their pins and read registers. Every macro's pins face the center, so the west banks are mirrored. The decode logic sits in the middle of the center column, level with the four control macros. The window barrel and the crossbar fill the rest of the center column. The result registers and all pins lie in a 16 um band along the south edge, below the macro columns.
 
+The slice's grid has M1 and M2 rails on every row, M5 straps 0.12 um wide every 2.7 um for each rail, and M6 straps 0.288 um wide every 5.4 um, which are its supply pins. The rows beside a macro's pin edge start at the macro's halo and are fed from one side only, so the M5 pitch was halved from 5.4 um in release 1.5: in a trial layout a leaf clock buffer at such a row's start read 1.22% of static drop at 1.15 GHz, and 0.29% with the denser straps (run r54).
+
 Top
 ~~~
 
