@@ -212,6 +212,8 @@ Memories
 
 The 68 SRAM macros (48 in the slices, 20 at the top) are the kit's placeholder memories. They have an abstract and a typical timing view (0.7 V, 25 C) only, and the views of every corner read that one view, derated by 10% both ways and with setup checks 10% late. Every figure that rests on a memory path, at SS and FF alike, is therefore an estimate. The GDS holds an empty cell of each macro's name, which the chip's memory of the same footprint and pins must fill.
 
+From release 1.5 every macro clock pin runs through a clock gate of its own, whose enable follows the macro's accesses (the specification, section "Memory clock gates"). The gates change nothing at the ports: every output beat keeps its cycle, and no port, pin or view changes its name. Each gate's test enable is ``scan_en``, so with ``scan_en`` high every memory clock runs, as every macro clock ran before release 1.5. The memories are not in the scan chains, and their inputs follow the shifted data while ``scan_en`` is high, so a scan test can write the memories and the table contents are unknown after it, as before. In a capture cycle (``scan_en`` low) each gate follows its enable, and a memory with its clock stopped keeps its read data.
+
 Hand-off views
 --------------
 

@@ -507,6 +507,33 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not read
      - none
      - not recorded
+   * - ``r54``
+     - both
+     - six trial layouts of release 1.5's gated memory clocks (T1 to T6, ``11c0fbb`` to ``27e7aa0``), some with sign-off's checks at 1.15 GHz: the gate cell, the write clocks' feed, the slice's width and grid, the header gates' limit
+     - slice +34.9, top +24.2 before the closure round (T4); top +12.5 at sign-off (T6)
+     - not recorded
+     - slice +11.4 (T4); top +13.5 at sign-off (T6)
+     - none
+     - slice 0 (T4)
+     - not recorded
+   * - ``r56``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``c9c7178`` (release 1.5's code), empty home folder: 13 passed, 0 failed, 18 min 39 s (beside r55)
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
+   * - ``r57``
+     - both revisions
+     - ``make bench-seeds`` on a clean clone of ``c9c7178`` (release 1.5's RTL and bench): every bench run at RTL on seeds 1 to 30; base 330 of 330, ECO 330 of 330
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - not recorded
 
 ``r47`` is the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
