@@ -128,12 +128,27 @@ proc remove_delay_buffer {load} {
 
 # the header registers' clock gates take hdr_ready at their enables across the south edge, and the
 # header outputs behind them had far more slack than that path: the gates are clocked later by
-# HEADER_GATE_DELAY ps; the header registers are port registers, which must stay within 5% of the
-# period of the mean arrival, so no gate moves by more than HEADER_GATE_LIMIT ps
+# HEADER_GATE_DELAY ps, by no more than HEADER_GATE_LIMIT ps. The header registers are 530 of the 641
+# port registers, which must stand within 5% of the period of their mean arrival, so the skew follows
+# the spread between the gates' groups: a gate moves only while its registers stay within
+# HEADER_SPREAD ps of the latest group as it stood before any move. Uniform moves took one group
+# 44.8 and 56.0 ps past the mean in release 1.5's trial and first release builds. The tree stage's
+# estimate reads the groups in sign-off's order, though not at sign-off's distance from the mean
+set header_arrivals [dict create]
 foreach gate [get_cells u_output.g_header*.u_data.u_gate.u_icg] {
     set name [get_full_name $gate]
-    set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $::env(HEADER_GATE_LIMIT) BUFx12f_ASAP7_75t_R clkdelay]
-    puts [format "clock balance: %s clocked %.1f ps later" $name $moved]
+    set latest 0.0
+    foreach pin [get_pins [string map {[ \\[ ] \\]} [string range $name 0 end-[string length .u_gate.u_icg]]].q*/CLK] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    dict set header_arrivals $name $latest
+}
+set latest_group [tcl::mathfunc::max {*}[dict values $header_arrivals]]
+dict for {name latest} $header_arrivals {
+    set limit [expr {min($::env(HEADER_GATE_LIMIT), $latest_group + $::env(HEADER_SPREAD) - $latest)}]
+    set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $limit BUFx12f_ASAP7_75t_R clkdelay]
+    puts [format "clock balance: %s clocked %.1f ps later, its registers %.1f ps after the latest group's" $name $moved \
+        [expr {$latest + $moved - $latest_group}]]
 }
 
 # each reorder memory captures its writes at wclk and launches its reads at rclk: wclk is delayed

@@ -56,6 +56,7 @@ export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export SLICE_CLOCK_LEAD = 22
 export HEADER_GATE_DELAY = 25
 export HEADER_GATE_LIMIT = 35
+export HEADER_SPREAD = 12
 export REORDER_WRITE_GOAL = 30
 export HOLD_PORT_NETS = 1
 export LEVEL_SDC = $(SDC_FILE)
