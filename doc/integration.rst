@@ -156,13 +156,34 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.73% on ``VDD`` and 0.75% on ``VSS`` in both revisions (run r33; release 1.1: 0.60% and 0.58%, run r28)
+     - 0.29% on ``VDD`` and 0.31% on ``VSS`` at 1.15 GHz, 0.26% and 0.29% at 1.05 GHz, in both revisions (release 1.5, run r58; release 1.4 at 1.15 GHz: 0.63%)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.67% on ``VDD`` and 1.70% on ``VSS`` in both revisions (run r33, as in run r28; release 1.0: 1.73% and 1.76%, run r24)
+     - 1.21% on ``VDD`` and 1.24% on ``VSS`` at 1.15 GHz, 1.11% and 1.14% at 1.05 GHz, in both revisions (release 1.5, run r58; release 1.4 at 1.15 GHz: 1.83% and 1.86%)
 
-The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
+Sign-off estimates the block's power on the sustained workload (the bench's ``workload`` run, 2,000 four-entry headers) from the memories' views, the limits' macro powers below and the simulated activity. From release 1.5 each memory clock runs only in the cycles in which its memory can be accessed, so the block draws less the fewer headers it carries, and an idle block draws little more than its leakage, its clock tree and the macro powers.
+
+.. list-table:: Power on the workload, release 1.5 (run r58)
+   :header-rows: 1
+
+   * - Grade
+     - ``eps_slice``
+     - ``daroca_eps`` with its slices
+     - Goals, slice and top
+     - Release 1.4, slice and top
+   * - 1.05 GHz
+     - 56.95 mW
+     - 291.60 mW
+     - 66.0 and 352.2 mW
+     - 85.6 and 480.1 mW
+   * - 1.15 GHz
+     - 61.96 mW
+     - 316.63 mW
+     - 72.0 and 384.4 mW
+     - 93.4 and 524.2 mW
+
+The ECO revision draws within 0.4 mW of the base at each level. The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
 Scan
 ----
