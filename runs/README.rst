@@ -516,6 +516,15 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - slice 0 (T4)
      - not recorded
+   * - ``r55``
+     - both revisions
+     - first release run of release 1.5, ``make signoff`` on a clean checkout of ``c9c7178``: slice PASS, top FAIL (port skew 56.0 ps, limit 47.6 ps) at 1.05 GHz; stopped
+     - slice +113.1, top +69.2 (sign-off, 0.952 ns)
+     - not recorded
+     - slice +12.1, top +11.5
+     - none
+     - 0 beyond the stock rules
+     - slice 5,653
    * - ``r56``
      - CI
      - ``.ci/run`` on a clean checkout of ``c9c7178`` (release 1.5's code), empty home folder: 13 passed, 0 failed, 18 min 39 s (beside r55)
@@ -534,7 +543,34 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not routed
      - none
      - not recorded
+   * - ``r58``
+     - both revisions
+     - release 1.5: one uninterrupted ``make signoff`` on a clean checkout of ``f0d5713``, SIGNOFF PASS for all eight configurations, flat timing, slice budgets and own checks passing
+     - slice +30.1, top +18.9 at 0.869 ns; +113.1 and +101.9 at 0.952 ns (sign-off)
+     - 0
+     - slice +12.1, top +13.2
+     - none
+     - 0 beyond the stock rules
+     - slice 5,653, top 4,859
+   * - ``r59``
+     - both
+     - ``make power-breakdown`` at both grades on ``r58``'s build: slice 61.96 mW and top 316.63 mW at 1.15 GHz against 93.44 and 524.63 mW in ``r44``
+     - as ``r58``
+     - as ``r58``
+     - as ``r58``
+     - none
+     - as ``r58``
+     - as ``r58``
+   * - ``r60``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``c2de3ca``, empty home folder: 13 passed, 0 failed, 18 min 21 s (beside the end of r58)
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
 
-``r47`` is the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
+``r58`` is the run of record of release 1.5: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
 ``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
