@@ -563,7 +563,7 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - as ``r58``
    * - ``r60``
      - CI
-     - ``.ci/run`` on a clean checkout of ``c2de3ca``, empty home folder: 13 passed, 0 failed, 18 min 21 s (beside the end of r58)
+     - ``.ci/run`` on a clean checkout of ``c2de3ca``, empty home folder: 13 passed, 0 failed, 17 min 54 s (beside the end of r58)
      - as the flow
      - not recorded
      - as the flow
