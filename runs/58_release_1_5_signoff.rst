@@ -41,4 +41,4 @@ Flat timing passed in both revisions: between registers +102.5 ps setup at 0.952
 
 The ECO revision used 80 of the new base's spares, with no base cell added, removed, resized or moved, passed sign-off's frozen check against the base slice's DEF, and its top is the base's byte for byte. The SLVT share is 13.6% in the slice and 21.8% at the top, the channels 11.664 um, and the scan chains shift (8 slice chains of 1,159 or 1,160 flip-flops, 17 top chains of 471 to 2,571). The slice's mutant draw caught 28 of 30 and 20 of 20; its survivors 12 and 14 are the crossbar's known pair, and every gating mutant that sign-off sets aside as changing a RAM's idle pins fails ``make gate-checks`` when made by hand (bench notes).
 
-Not run on this build: ``make path-groups``. ``make handoff`` was started after the run; see the README for whether it finished before this release landed.
+``make handoff`` then rebuilt the views of both revisions and levels on this build, with SDC of both grades and of the mode ``shift``, and its own check passed for all four (``PASS hand-off build/handoff/base/daroca_eps`` and the three others). Not run on this build: ``make path-groups``.
