@@ -73,6 +73,7 @@ module eps_model
 
   // register port
   port_state_t   port_state;
+  logic          ack_register;
   logic          req_q;
   logic          we_q;
   logic [7:0]    addr_q;
@@ -281,6 +282,10 @@ module eps_model
     port_release <= port_pipe;
   end
 
+  // reg_ack is low from the fall of reg_rst_n until the reset register falls, so no
+  // request is acknowledged while the port is in reset
+  assign reg_ack = ack_register && reg_rst_n && port_sync && port_pipe && port_release;
+
   // synchronizers
   always @(posedge clk) begin
     request_meta <= request_level;
@@ -302,7 +307,7 @@ module eps_model
     if (!port_release) begin
       req_q <= 1'b0;
       port_state <= PORT_WAIT_CORE;
-      reg_ack <= 1'b0;
+      ack_register <= 1'b0;
       request_level <= 1'b0;
     end else begin
       req_q <= reg_req;
@@ -336,27 +341,27 @@ module eps_model
                   reg_rdata <= 32'd0;
                 end
               end
-              reg_ack <= 1'b1;
+              ack_register <= 1'b1;
               port_state <= PORT_LOCAL_ACK;
             end
           end
         end
         PORT_LOCAL_ACK: begin
           if (!req_q) begin
-            reg_ack <= 1'b0;
+            ack_register <= 1'b0;
             port_state <= PORT_IDLE;
           end
         end
         PORT_COMMIT_REQUEST: begin
           if (ack_sync) begin
             request_level <= 1'b0;
-            reg_ack <= 1'b1;
+            ack_register <= 1'b1;
             port_state <= PORT_COMMIT_ACK;
           end
         end
         PORT_COMMIT_ACK: begin
           if (!req_q && !ack_sync) begin
-            reg_ack <= 1'b0;
+            ack_register <= 1'b0;
             port_state <= PORT_IDLE;
           end
         end
