@@ -1,9 +1,12 @@
 // the two ordinary flops after the synchronizer make assertion as well as
-// release land on a clock edge, so no flop sees the reset change mid-cycle
+// release land on a clock edge, so no flop sees the reset change mid-cycle;
+// released is high only while rst_n and every stage are high, so it falls with
+// rst_n and rises on the edge at which rst_n_sync rises
 module eps_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic released
 );
 
   logic meta;
@@ -24,5 +27,7 @@ module eps_reset_sync (
     pipe <= sync;
     rst_n_sync <= pipe;
   end
+
+  assign released = rst_n && sync && pipe && rst_n_sync;
 
 endmodule

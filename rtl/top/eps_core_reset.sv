@@ -14,7 +14,8 @@ module eps_core_reset (
   eps_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (sync_rst_n)
+    .rst_n_sync (sync_rst_n),
+    .released   ()
   );
 
   // 32-cycle stretch

@@ -34,7 +34,10 @@ module eps_regport (
 
   port_state                       state;
   logic                            sync_rst_n;
+  logic                            released;
   logic                            reset;
+  logic                            ack_q;
+  logic [1:0]                      request_q;
   logic                            req_q;
   logic                            we_q;
   logic [7:0]                      addr_q;
@@ -51,7 +54,8 @@ module eps_regport (
   eps_reset_sync u_reset_sync (
     .clk        (reg_clk),
     .rst_n      (reg_rst_n),
-    .rst_n_sync (sync_rst_n)
+    .rst_n_sync (sync_rst_n),
+    .released   (released)
   );
 
   eps_test_mux u_reset_bypass (
@@ -141,16 +145,27 @@ module eps_regport (
     end
   end
 
+  // reg_ack is low from the fall of reg_rst_n until the reset register falls, while
+  // the state machine runs on through the reset's assertion latency
+  assign reg_ack = ack_q && released;
+
+  // the request level of the last two cycles: a request that a reset lowers within its
+  // assertion latency may still reach the core, so wait for core stays until the core's
+  // busy level, with the crossings at their bounds, has had time to come back
+  always_ff @(posedge reg_clk) begin
+    request_q <= {request_q[0], request};
+  end
+
   // handshake
   always_ff @(posedge reg_clk) begin
     if (reset) begin
       state <= WAIT_CORE;
-      reg_ack <= 1'b0;
+      ack_q <= 1'b0;
       request <= 1'b0;
     end else begin
       case (state)
         WAIT_CORE: begin
-          if (!busy_sync && !ack_sync) begin
+          if (!busy_sync && !ack_sync && request_q == 2'b00) begin
             state <= IDLE;
           end
         end
@@ -159,26 +174,26 @@ module eps_regport (
             request <= 1'b1;
             state <= COMMIT_REQUEST;
           end else if (req_q) begin
-            reg_ack <= 1'b1;
+            ack_q <= 1'b1;
             state <= LOCAL_ACK;
           end
         end
         LOCAL_ACK: begin
           if (!req_q) begin
-            reg_ack <= 1'b0;
+            ack_q <= 1'b0;
             state <= IDLE;
           end
         end
         COMMIT_REQUEST: begin
           if (ack_sync) begin
             request <= 1'b0;
-            reg_ack <= 1'b1;
+            ack_q <= 1'b1;
             state <= COMMIT_ACK;
           end
         end
         COMMIT_ACK: begin
           if (!req_q && !ack_sync) begin
-            reg_ack <= 1'b0;
+            ack_q <= 1'b0;
             state <= IDLE;
           end
         end
