@@ -1,3 +1,4 @@
+# the tester pulses both clocks from one edge, so paths between them are timed as within one clock
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -50,13 +51,3 @@ set_output_delay {*}$register_outside -max 4000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
-
-# register port crossings
-# requests, acknowledge and busy cross through two-flop synchronizers and the fields stay unchanged
-# while they cross, so every path between the clocks is bounded to one shift cycle instead of timed
-# between unrelated edges
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# the two clocks have no phase relation, so a hold check between them means nothing
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

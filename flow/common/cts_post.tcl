@@ -140,6 +140,14 @@ if {[info exists ::env(FREE_SCAN_MODE)] && $::env(FREE_SCAN_MODE)} {
     set_false_path -setup -from [get_ports scan_mode]
 }
 
+# the mode shift pulses both clocks from one tester edge, so the layout repairs hold between them
+# although the functional constraints waive it there
+if {[info exists ::env(HOLD_BETWEEN_CLOCKS)]} {
+    foreach {launch capture} $::env(HOLD_BETWEEN_CLOCKS) {
+        unset_path_exceptions -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
 # a level's own requirements beyond its constraints, for the layout alone
 if {[info exists ::env(LEVEL_BUDGETS_TCL)]} {
     set ::slice_budget_sides max

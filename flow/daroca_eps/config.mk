@@ -59,6 +59,7 @@ export HEADER_GATE_LIMIT = 45
 export HEADER_SPREAD = 12
 export REORDER_WRITE_GOAL = 30
 export HOLD_PORT_NETS = 1
+export HOLD_BETWEEN_CLOCKS = reg_clk clk clk reg_clk
 export LEVEL_SDC = $(SDC_FILE)
 # the slice's budgets as requirements at its pins, kept 5 ps inside them
 export LEVEL_BUDGETS_TCL = $(LEVEL_DIR)/slice_budgets.tcl
