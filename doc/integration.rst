@@ -90,7 +90,7 @@ Resets
    * - Event
      - Timing at the ports
    * - ``rst_n`` falls
-     - ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after it. A transfer at an earlier edge is a normal transfer, and the descriptor is then dropped with the rest.
+     - ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after it. A descriptor taken or a beat sent at that edge or an earlier one is a normal transfer, and the descriptor is then dropped with the rest.
    * - ``rst_n`` rises
      - Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is high. The core's reset register falls at edge 36, and the core logic changes state from edge 37. With no commit requested ``desc_ready`` rises at edge 37, otherwise once every copy has accepted the commit.
    * - ``reg_rst_n`` low

@@ -251,11 +251,11 @@ The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
    * - 0x10
      - ``COMMIT``
      - read, write
-     - A write commits the staged entry. Bits 9:0 give the index, and bit 16 the table (0 push entry, 1 next hop). ``reg_ack`` returns once every copy has been written. A read returns the last value written.
+     - A write commits the staged entry. Bits 9:0 give the index, and bit 16 the table (0 push entry, 1 next hop). Other bits are ignored. ``reg_ack`` returns once every copy has been written. A read returns the last value written.
    * - 0x12
      - ``CONFIG``
      - read
-     - Bits 7:0 window size in bytes, bits 15:8 the number of slices (4).
+     - Bits 7:0 window size in bytes, bits 15:8 the number of slices (4). Bits 31:16 read as zero. A write is acknowledged and has no effect.
 
 Reads of other addresses return zero, and writes to them are acknowledged and have no effect. The staging registers have no reset and keep their values through both resets. A push-entry commit writes all of the staged bytes and the control word, so words that do not change between two commits need not be written again.
 
@@ -296,11 +296,11 @@ A core reset (``rst_n`` low) alone drops every packet in flight, empties the des
 
 The exact timing, for a testbench that releases ``rst_n`` away from a clock edge: let edge 1 be the first rising edge of ``clk`` at which ``rst_n`` is high. The core's reset register falls at edge 36, so the first state change of the core logic is at edge 37. With no commit requested, ``desc_ready`` rises at edge 37.
 
-A register-domain reset (``reg_rst_n`` low) alone leaves traffic running, and a commit already handed to the core completes. ``reg_ack`` is low during the reset. After it, the port serves no request until the core's busy level and its acknowledge, both synchronized to ``reg_clk``, are low. The exact timing: let edge 1 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is high. The register domain's reset register falls at edge 4, and a request waiting at that time is taken into the port's input register at edge 5 at the earliest.
+A register-domain reset (``reg_rst_n`` low) alone leaves traffic running, and a commit already handed to the core completes. ``reg_ack`` is low from the fall of ``reg_rst_n`` until the register domain's reset register falls. After it, the port serves no request until the core's busy level and its acknowledge, both synchronized to ``reg_clk``, are low. The exact timing: let edge 1 be the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is high. The register domain's reset register falls at edge 4, and a request waiting at that time is taken into the port's input register at edge 5 at the earliest.
 
-The assertion takes effect on a clock edge too. ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after ``rst_n`` falls. A descriptor taken or a beat sent at an earlier edge is a normal transfer, and the descriptor is then dropped with the rest.
+A core reset's assertion takes effect on a clock edge. ``desc_ready`` and ``hdr_valid`` fall at the fourth rising edge of ``clk`` after ``rst_n`` falls. A descriptor taken or a beat sent at that edge or an earlier one is a normal transfer, and the descriptor is then dropped with the rest.
 
-A register-domain reset during a commit that the core has not yet seen drops the request. A host that holds ``reg_req`` for the same commit across the reset has it carried out once more after the reset, which writes the same entry again. If both domains are reset during one commit, the copies of that entry may differ and the entry must be committed again.
+A request in progress when ``reg_rst_n`` falls is not acknowledged during the reset, and its write may or may not be carried out. A commit that is carried out writes the staged entry whole in every copy. A host that holds ``reg_req`` for the same commit across the reset has it carried out once more after the reset, which writes the same entry again. If both domains are reset during one commit, the copies of that entry may differ and the entry must be committed again.
 
 No port takes a transfer while the logic behind it is in reset.
 
