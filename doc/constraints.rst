@@ -58,9 +58,15 @@ without regard to a clock edge, so their paths are bounded by ``set_max_delay -i
 to one period of their own clock (the ``clk`` period and 4,000 ps) and carry no hold check. The register port's
 handshake crosses between ``clk`` and ``reg_clk`` through two-flop synchronizers. The request fields
 stay unchanged while they cross, and the core reads them no earlier than two core cycles after the
-request reaches its first synchronizer stage. Every path between the two clocks is therefore bounded
-to two ``clk`` periods (1,904 or 1,738 ps; one shift period in the mode ``shift``) in both directions, and has no
-hold check. The bound lets the register port stay at the west end of the strip while the next-hop
+request reaches its first synchronizer stage. In the mode ``func`` every path between the two clocks is
+therefore bounded to two ``clk`` periods (1,904 or 1,738 ps) in both directions, and has no hold check,
+because the clocks have no phase relation. The register port's wait after a reset relies on the same
+bounds for the request and for busy and acknowledge (specification, section "Commit engine and register
+port"). In the mode ``shift`` both clocks are the tester's clock, and a capture pulses them from one
+edge, so paths between them are timed as within one clock, hold included. About 130 ``clk`` flip-flops
+of the commit engine and the next-hop table capture from ``reg_clk`` flip-flops, and the ``clk`` tree's
+insertion delay is about 200 ps longer, so the top's layout removes the functional hold waiver from its
+own constraints at the clock tree stage and repairs those paths with the rest. The bound lets the register port stay at the west end of the strip while the next-hop
 table it writes stands at the east end. The case analysis
 of the two test inputs is the only other exception.
 

@@ -170,7 +170,7 @@ The register port runs on ``reg_clk``. Its inputs are registered in every cycle.
    * - State
      - Action
    * - wait for core
-     - Entered by a register-domain reset. Goes to idle once the synchronized busy and acknowledge levels are both low.
+     - Entered by a register-domain reset. Goes to idle once the synchronized busy and acknowledge levels are both low and the request level has been low in the two cycles before.
    * - idle
      - A registered request is served. A write of ``COMMIT`` loads the commit register, raises the request level and goes to commit request. Any other access is done in this cycle (write, or read into the read-data register), loads ``reg_ack`` high and goes to local acknowledge.
    * - local acknowledge
@@ -180,7 +180,9 @@ The register port runs on ``reg_clk``. Its inputs are registered in every cycle.
    * - commit acknowledge
      - When the registered ``reg_req`` and the synchronized acknowledge are both low, loads ``reg_ack`` low and goes to idle.
 
-The request level crosses to ``clk`` through a two-flop synchronizer. The commit register and the staging registers are not reset, and the request holds them stable while the core reads them. The core's acknowledge and busy levels come from registers and cross to ``reg_clk`` through two-flop synchronizers. No synchronizer flop is reset, so each keeps sampling through a reset of its own domain and shows the other domain's true level when the reset ends. The request level is cleared by a register-domain reset, and the acknowledge and busy levels by a core reset.
+``reg_ack`` is the port's acknowledge register, gated with ``reg_rst_n`` and with every flop of the register domain's reset synchronizer, so that it is low from the fall of ``reg_rst_n`` until the reset register falls. The state machine runs on until the reset register rises, and the reset then clears the acknowledge register.
+
+The request level crosses to ``clk`` through a two-flop synchronizer. The commit register and the staging registers are not reset, and the request holds them stable while the core reads them. The core's acknowledge and busy levels come from registers and cross to ``reg_clk`` through two-flop synchronizers. No synchronizer flop is reset, so each keeps sampling through a reset of its own domain and shows the other domain's true level when the reset ends. The request level is cleared by a register-domain reset, and the acknowledge and busy levels by a core reset. A ``reg_rst_n`` pulse that no ``reg_clk`` edge samples low can let idle raise the request level one cycle before the reset register lowers it. The core still sees that request and starts the commit, and raises busy at most d1 + 3T + d2 after the request rose, where T is the ``clk`` period and d1 and d2 are the bounds of the request and busy crossings (two ``clk`` periods each, 6.66 ns in all at 1.05 GHz and 6.08 ns at 1.15 GHz). The request level's two-cycle history delays wait for core's first decision on such a request to four ``reg_clk`` cycles after its rise, so the synchronized busy level shows the commit by then. After a reset that spans a ``reg_clk`` edge the first decision comes later than that, and the history has no effect.
 
 The commit engine runs on ``clk``.
 
