@@ -1,7 +1,7 @@
 # checks run on every landing: the README's test command is `make ci`
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-function-slice ci-function-top ci-gate-checks ci-flow ci-early-slice ci-early-top \
+CI_STEPS := ci-function-slice ci-function-top ci-gate-checks ci-regport-checks ci-flow ci-early-slice ci-early-top \
 	ci-equivalence-slice ci-equivalence-top ci-floorplan ci-checks-selftest ci-mutant-proofs ci-eco-bench ci-eco-equivalence
 
 .PHONY: ci $(CI_STEPS)
@@ -34,6 +34,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # every bench run of both revisions with the memory gate checker bound into the RTL
 ci-gate-checks:
 	$(MAKE) --no-print-directory gate-checks
+
+# the register port's reset and crossing benches on the RTL
+ci-regport-checks:
+	$(MAKE) --no-print-directory regport-checks
 
 # the layout flow at full size through detailed routing at both levels
 ci-flow:

@@ -10,7 +10,7 @@ SLICE_TIMING_LIBS = $(SLOW_CELL_LIBS) $(SLICE_MEMORY_LIBS)
 TOP_TIMING_LIBS = $(SLOW_CELL_LIBS) $(TOP_MEMORY_LIBS) $(BUILD)/$(SLICE_NAME)/$(SLICE_NAME)_slow.lib
 
 .PHONY: checks check-scan check-reset check-macro-reset check-metrics check-bump-map checks-selftest mutant-proofs slice-pin-pads
-.PHONY: gate-checks gate-selftest
+.PHONY: gate-checks gate-selftest regport-checks regport-selftest
 
 # every check runs, and the target fails if one of them does
 checks:
@@ -186,6 +186,7 @@ checks-selftest: $(CELL_MODELS) $(SELFTEST)/clock/4_cts.odb
 	$(call expect_failure,CLOCK_LEVEL=clock_tree_bad CLOCK_LAYOUT=$(SELFTEST)/clock/4_cts.odb CLOCK_LIBS="$(SLOW_CELL_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/clock_tree.tcl),clock_tree,have no tree); \
 	$(gate_selftest); \
+	$(regport_selftest); \
 	exit $$status
 
 # every bench run of both revisions at RTL over seeds 1 to BENCH_SEEDS, outside CI
@@ -298,4 +299,63 @@ gate_selftest = mkdir -p $(GATE_SELFTEST); \
 gate-selftest: $(CELL_MODELS)
 	@status=0; \
 	$(gate_selftest); \
+	exit $$status
+
+# the register port's own benches: reg_rst_n pulses that meet an access at the whole top with the
+# reference model, and the port with the commit engine behind crossings with transport delays
+REGPORT := $(CHECKS)/regport
+REGPORT_RESET_BENCH := tests/regport_reset_tb.sv
+REGPORT_CROSSING_BENCH := tests/regport_crossing_tb.sv
+REGPORT_CROSSING_MODULES := eps_clock_gate eps_sync eps_reset_sync eps_test_mux eps_gated_register eps_regport eps_commit
+regport_reset_files = $(CELL_MODELS) $(MACRO_MODELS) $(1) $(filter tb/model/%,$(call bench_files,design.json)) \
+	$(REGPORT_RESET_BENCH)
+regport_crossing_files = $(CELL_MODELS) $(filter $(addprefix %/,$(addsuffix .sv,$(REGPORT_CROSSING_MODULES))),$(1)) \
+	$(REGPORT_CROSSING_BENCH)
+
+# $(call regport_runs,EXPAND,RTL): each run as $(call EXPAND,NAME,FILES,TOP,PLUSARGS)
+regport_runs = $(call $(1),reset_short,$(call regport_reset_files,$(2)),regport_reset_tb,+pulse=short +seed=1); \
+	$(call $(1),reset_long,$(call regport_reset_files,$(2)),regport_reset_tb,+pulse=long +seed=1); \
+	$(call $(1),crossing,$(call regport_crossing_files,$(2)),regport_crossing_tb,+seed=1)
+
+# $(call regport_run,NAME,FILES,TOP,PLUSARGS): one run, its summary and its verdict
+regport_run = printf '%s\n' $(2) > $(REGPORT)/$(1).f; \
+	if $(call bench_run,$(REGPORT)/$(1).f,$(4),$(3)) > $(REGPORT)/$(1).log 2>&1 && $(call bench_passed,$(REGPORT)/$(1).log); then \
+	  echo "pass $(1)"; \
+	else \
+	  echo "FAIL $(1): $$(grep -m 1 -E '^(ERROR|BENCH FAIL)' $(REGPORT)/$(1).log || tail -n 1 $(REGPORT)/$(1).log)"; status=1; \
+	fi; \
+	grep -E '^regport (reset|crossing): ' $(REGPORT)/$(1).log | sed 's/^regport [a-z]*: /    /'
+
+regport-checks: $(CELL_MODELS)
+	@mkdir -p $(REGPORT)
+	@status=0; \
+	$(call regport_runs,regport_run,$(TOP_RTL)); \
+	exit $$status
+
+# the port as it was before reg_ack was gated by the reset synchronizer and before wait for core took
+# the request level of the last two cycles; each run must fail with its bench's own message
+REGPORT_SELFTEST := $(SELFTEST)/regport
+REGPORT_UNGATED := $(REGPORT_SELFTEST)/eps_regport.sv
+regport_message_reset_short = reg_ack high inside the reset
+regport_message_reset_long = reg_ack high inside the reset
+regport_message_crossing = entry 6 not written in every copy before its acknowledge
+
+# $(call expect_regport,NAME,FILES,TOP,PLUSARGS)
+expect_regport = printf '%s\n' $(2) > $(REGPORT_SELFTEST)/$(1).f; \
+	if $(call bench_run,$(REGPORT_SELFTEST)/$(1).f,$(4),$(3)) > $(REGPORT_SELFTEST)/$(1).log 2>&1 && $(call bench_passed,$(REGPORT_SELFTEST)/$(1).log); then \
+	  echo "FAIL selftest regport_$(1): the bench passed"; status=1; \
+	elif grep -q '^BENCH FAIL: $(regport_message_$(1))' $(REGPORT_SELFTEST)/$(1).log; then \
+	  grep -m 1 '^BENCH FAIL' $(REGPORT_SELFTEST)/$(1).log | sed 's/^/    /'; echo "selftest regport_$(1): refused its bad input"; \
+	else \
+	  echo "FAIL selftest regport_$(1): failed without '$(regport_message_$(1))'"; tail -3 $(REGPORT_SELFTEST)/$(1).log; status=1; \
+	fi
+
+regport_selftest = mkdir -p $(REGPORT_SELFTEST); \
+	sed -e 's/^\(  assign reg_ack = ack_q\) && released;/\1;/' -e 's/ && request_q == 2.b00)/)/' rtl/top/eps_regport.sv \
+	  > $(REGPORT_UNGATED); \
+	$(call regport_runs,expect_regport,$(subst rtl/top/eps_regport.sv,$(REGPORT_UNGATED),$(TOP_RTL)))
+
+regport-selftest: $(CELL_MODELS)
+	@status=0; \
+	$(regport_selftest); \
 	exit $$status
