@@ -93,7 +93,7 @@ module eps_regport (
     .q   (busy_sync)
   );
 
-  assign serve = state == IDLE && req_q;
+  assign serve = state == IDLE && req_q && !reset;
   assign write = serve && we_q;
 
   // staging and commit registers keep their values through both resets
