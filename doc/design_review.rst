@@ -288,3 +288,29 @@ The plan to gate each macro clock pin for power was reviewed against the floorpl
      - minor
      - The write term of every enable is the register that drives the macro's ``we``.
      - the checker's access-without-enable assertion in the commit reset bench, which resets the core in the cycles around a commit, and its self-test with a write term that the slice's reset clears (``make gate-checks``, ``make gate-selftest``)
+
+Faults in the register domain's reset after release 1.5
+-------------------------------------------------------
+
+Three faults of release 1.5 were found after it was signed off, outside any review. They are numbered on from the list above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 36 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51. ``reg_rst_n`` falls while a commit's acknowledge is on its way. The port's state, ``reg_ack`` and request level took the reset only at the third ``reg_clk`` edge after the fall, so ``reg_ack`` rose inside the reset, a host that shared the reset took it for a staging write raised during the reset, and that write was lost. A request already in the input register at the reset's first edge was also still served there, which the reference model skips.
+     - serious
+     - ``reg_ack`` is the acknowledge register gated with ``reg_rst_n`` and every flop of the reset synchronizer, and no access is served at an edge at which the reset register is high. The state machine, the staging and commit registers and all that reaches the core still take the reset on a clock edge.
+     - ``reg_reset``, and the register port's reset bench (``make regport-checks``)
+   * - 52. A ``reg_rst_n`` pulse that no ``reg_clk`` edge samples low lets idle raise the request level one cycle before the reset lowers it. The core starts that commit, but wait for core read the synchronized busy level only three cycles after the rise, before busy could return once the crossings' delays exceed 1.14 ns at 0.952 ns. The port went idle while the core sent the dropped entry, and the next commit was acknowledged without being written.
+     - serious
+     - Wait for core also needs the request level low in the two cycles before, so its first decision on such a request comes four cycles after the rise, which covers the request's and busy's bounds of two ``clk`` periods each and three core cycles at both grades.
+     - the register port's crossing bench, with the delays up to the bounds and the ``clk`` phase swept at both periods (``make regport-checks``)
+   * - 53. The mode ``shift`` waived hold between ``clk`` and ``reg_clk`` because the clocks had no phase relation, while in that mode both are the tester's clock. About 130 ``clk`` flip-flops that capture from ``reg_clk`` flip-flops went unchecked, with a ``clk`` tree about 200 ps later than the ``reg_clk`` tree.
+     - minor
+     - The mode ``shift`` times paths between the clocks as within one clock, and the top's layout repairs their hold from the clock tree stage on. The functional mode keeps its waiver.
+     - sign-off's hold check of the mode ``shift`` at the top and flat timing in the mode ``shift``
