@@ -332,8 +332,9 @@ regport-checks: $(CELL_MODELS)
 	$(call regport_runs,regport_run,$(TOP_RTL)); \
 	exit $$status
 
-# the port as it was before reg_ack was gated by the reset synchronizer and before wait for core took
-# the request level of the last two cycles; each run must fail with its bench's own message
+# the port of release 1.5, before reg_ack was gated by the reset synchronizer, wait for core took the
+# request level of the last two cycles and serve left out the edges with the reset register high; each
+# run must fail with its bench's own message
 REGPORT_SELFTEST := $(SELFTEST)/regport
 REGPORT_UNGATED := $(REGPORT_SELFTEST)/eps_regport.sv
 regport_message_reset_short = reg_ack high inside the reset
@@ -351,8 +352,8 @@ expect_regport = printf '%s\n' $(2) > $(REGPORT_SELFTEST)/$(1).f; \
 	fi
 
 regport_selftest = mkdir -p $(REGPORT_SELFTEST); \
-	sed -e 's/^\(  assign reg_ack = ack_q\) && released;/\1;/' -e 's/ && request_q == 2.b00)/)/' rtl/top/eps_regport.sv \
-	  > $(REGPORT_UNGATED); \
+	sed -e 's/^\(  assign reg_ack = ack_q\) && released;/\1;/' -e 's/ && request_q == 2.b00)/)/' \
+	  -e 's/^\(  assign serve = state == IDLE && req_q\) && !reset;/\1;/' rtl/top/eps_regport.sv > $(REGPORT_UNGATED); \
 	$(call regport_runs,expect_regport,$(subst rtl/top/eps_regport.sv,$(REGPORT_UNGATED),$(TOP_RTL)))
 
 regport-selftest: $(CELL_MODELS)
