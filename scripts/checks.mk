@@ -316,6 +316,7 @@ regport_crossing_files = $(CELL_MODELS) $(filter $(addprefix %/,$(addsuffix .sv,
 regport_runs = $(call $(1),reset_short,$(call regport_reset_files,$(2)),regport_reset_tb,+pulse=short +seed=1); \
 	$(call $(1),reset_long,$(call regport_reset_files,$(2)),regport_reset_tb,+pulse=long +seed=1); \
 	$(call $(1),crossing,$(call regport_crossing_files,$(2)),regport_crossing_tb,+seed=1)
+regport_given_up = $(call $(1),reset_given_up,$(call regport_reset_files,$(2)),regport_reset_tb,+host=given_up +seed=1)
 
 # $(call regport_run,NAME,FILES,TOP,PLUSARGS): one run, its summary and its verdict
 regport_run = printf '%s\n' $(2) > $(REGPORT)/$(1).f; \
@@ -330,6 +331,7 @@ regport-checks: $(CELL_MODELS)
 	@mkdir -p $(REGPORT)
 	@status=0; \
 	$(call regport_runs,regport_run,$(TOP_RTL)); \
+	$(call regport_given_up,regport_run,$(TOP_RTL)); \
 	exit $$status
 
 # the port of release 1.5, before reg_ack was gated by the reset synchronizer, wait for core took the
@@ -340,6 +342,11 @@ REGPORT_UNGATED := $(REGPORT_SELFTEST)/eps_regport.sv
 regport_message_reset_short = reg_ack high inside the reset
 regport_message_reset_long = reg_ack high inside the reset
 regport_message_crossing = entry 6 not written in every copy before its acknowledge
+
+# the current port with only the reset term of serve removed, which the earlier runs pass, since their
+# host writes the same word again after the reset
+REGPORT_SERVING := $(REGPORT_SELFTEST)/serving/eps_regport.sv
+regport_message_reset_given_up = staging write given up at the reset carried out
 
 # $(call expect_regport,NAME,FILES,TOP,PLUSARGS)
 expect_regport = printf '%s\n' $(2) > $(REGPORT_SELFTEST)/$(1).f; \
@@ -354,7 +361,14 @@ expect_regport = printf '%s\n' $(2) > $(REGPORT_SELFTEST)/$(1).f; \
 regport_selftest = mkdir -p $(REGPORT_SELFTEST); \
 	sed -e 's/^\(  assign reg_ack = ack_q\) && released;/\1;/' -e 's/ && request_q == 2.b00)/)/' \
 	  -e 's/^\(  assign serve = state == IDLE && req_q\) && !reset;/\1;/' rtl/top/eps_regport.sv > $(REGPORT_UNGATED); \
-	$(call regport_runs,expect_regport,$(subst rtl/top/eps_regport.sv,$(REGPORT_UNGATED),$(TOP_RTL)))
+	$(call regport_runs,expect_regport,$(subst rtl/top/eps_regport.sv,$(REGPORT_UNGATED),$(TOP_RTL))); \
+	mkdir -p $(dir $(REGPORT_SERVING)); \
+	sed 's/^\(  assign serve = state == IDLE && req_q\) && !reset;/\1;/' rtl/top/eps_regport.sv > $(REGPORT_SERVING); \
+	if cmp -s rtl/top/eps_regport.sv $(REGPORT_SERVING); then \
+	  echo "FAIL selftest regport_reset_given_up: no serve term with the reset in the port"; status=1; \
+	else \
+	  $(call regport_given_up,expect_regport,$(subst rtl/top/eps_regport.sv,$(REGPORT_SERVING),$(TOP_RTL))); \
+	fi
 
 regport-selftest: $(CELL_MODELS)
 	@status=0; \

@@ -12,6 +12,10 @@ module regport_reset_tb;
   localparam logic [7:0] COMMIT = 8'h10;
   localparam logic [7:0] CONFIG = 8'h12;
   localparam int ROUNDS = 32;
+  localparam real SHORT_PULSE_NS = 1.5;
+  localparam real LONG_PULSE_NS = 12.0;
+  localparam int FALL_OFFSETS = 15;
+  localparam int GIVEN_UP_ROUNDS = 2 * 3 * FALL_OFFSETS;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -118,6 +122,7 @@ module regport_reset_tb;
   real         period_ns = 0.952;
   int          seed = 1;
   string       pulse = "short";
+  string       host = "";
   real         pulse_ns;
   longint      cycle = 0;
   bit          compare = 1'b0;
@@ -152,6 +157,20 @@ module regport_reset_tb;
   int          in_flight_rounds = 0;
   int          raised_in_reset = 0;
 
+  // writes given up at the host's own reset
+  bit          given_up;
+  bit          first_reset_edge;
+  bit          round_case;
+  bit          round_carried;
+  bit          round_read;
+  bit          round_rdata;
+  bit          round_headers;
+  int          case_rounds = 0;
+  int          carried_rounds = 0;
+  int          read_rounds = 0;
+  int          rdata_rounds = 0;
+  int          headers_rounds = 0;
+
   // clocks, with every reg_clk edge away from every clk edge
   initial begin
     int half_ps;
@@ -159,6 +178,8 @@ module regport_reset_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pulse=%s", pulse));
+    void'($value$plusargs("host=%s", host));
+    given_up = host == "given_up";
     void'($urandom(seed));
     half_ps = int'(period_ns * 500.0);
     offset_ps = half_ps / 2 + 1000;
@@ -231,6 +252,15 @@ module regport_reset_tb;
 
   always @(negedge reg_clk) compare_ack($sformatf("%.3f ns after the fall of reg_rst_n", ($realtime - fall_time) / 1ns));
 
+  // reg_rdata against the model while the model acknowledges a read
+  always @(negedge reg_clk) begin
+    if (given_up && compare && model_reg_ack === 1'b1 && reg_we === 1'b0 && reg_rdata !== model_reg_rdata) begin
+      if (!in_round) fail($sformatf("reg_rdata %h, model %h", reg_rdata, model_reg_rdata));
+      if (!round_rdata) $display("  reg_rdata %h, model %h", reg_rdata, model_reg_rdata);
+      round_rdata = 1'b1;
+    end
+  end
+
   // reg_ack against the rule: low from the fall of reg_rst_n until the reset register falls
   task automatic check_window();
     if (window && reg_ack !== 1'b0) begin
@@ -248,6 +278,7 @@ module regport_reset_tb;
     released_edges = 0;
     ack_edge = 0;
     fall_time = $realtime;
+    first_reset_edge = 1'b1;
     if (outstanding) begin
       aborted = 1'b1;
       reg_req = 1'b0;
@@ -269,6 +300,17 @@ module regport_reset_tb;
   end
 
   always @(posedge reg_ack) if (ack_edge == 0) ack_edge = released_edges;
+
+  // the model's port at the first edge at which its reset register is high, read before the edge's
+  // updates
+  always @(posedge reg_clk) begin
+    if (window && first_reset_edge && model.port_release === 1'b0) begin
+      first_reset_edge = 1'b0;
+      if (model.port_state == model.PORT_IDLE && model.req_q && model.we_q && model.addr_q == ENTRY_DATA3) begin
+        round_case = 1'b1;
+      end
+    end
+  end
 
   // the host samples at the rising edge of reg_clk and drives 200 ps after it
   task automatic host_edge();
@@ -443,9 +485,122 @@ module regport_reset_tb;
     if (round_early) early_rounds++;
   endtask
 
+  // reg_rst_n falls between edges E0 and E1, and the host raises a staging write 200 ps after E0, E1 or
+  // E2. Its own reset is as deep as the port's, so the request is taken away 200 ps after E3, the first
+  // edge with the reset register high. A write raised after E1 is in the port's input register at E3.
+  task automatic given_up_round(int number);
+    int raise_edge = number % 3;
+    int step = number / 3 % FALL_OFFSETS;
+    realtime offset = 0.25ns + step * 0.25ns;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] expected;
+    logic [31:0] held;
+    logic [31:0] word;
+
+    pulse_ns = number < GIVEN_UP_ROUNDS / 2 ? SHORT_PULSE_NS : LONG_PULSE_NS;
+    old_word = $urandom();
+    do new_word = $urandom(); while (new_word == old_word);
+    expected = raise_edge == 0 ? new_word : old_word;
+    reg_write(ENTRY_DATA3, old_word);
+
+    round_high = 1'b0;
+    round_differs = 1'b0;
+    round_model = 1'b0;
+    round_case = 1'b0;
+    round_carried = 1'b0;
+    round_read = 1'b0;
+    round_rdata = 1'b0;
+    round_headers = 1'b0;
+    in_round = 1'b1;
+    $display("round %0d: pulse of %.1f ns falls %.2f ns after E0, write raised after E%0d", number, pulse_ns,
+             offset / 1ns, raise_edge);
+
+    // the write and the reset
+    host_edge();
+    fork
+      begin
+        #(offset - 200ps);
+        reset_pulse();
+      end
+      begin
+        for (int edge_number = 0; edge_number <= 3; edge_number++) begin
+          if (edge_number > 0) host_edge();
+          if (edge_number == raise_edge) begin
+            reg_req = 1'b1;
+            reg_we = 1'b1;
+            reg_addr = ENTRY_DATA3;
+            reg_wdata = new_word;
+          end
+        end
+        reg_req = 1'b0;
+      end
+    join
+    if (round_case) case_rounds++;
+
+    // read back after the reset, against the model's word and the rule
+    wait (reg_rst_n === 1'b1);
+    reg_read(ENTRY_DATA3, word);
+    held = model.staging[ENTRY_DATA3];
+    if (held !== expected) begin
+      $display("  model holds %h, the rule gives %h", held, expected);
+      round_read = 1'b1;
+    end
+    if (word !== held) begin
+      $display("  ENTRY_DATA3 read %h, model holds %h", word, held);
+      round_read = 1'b1;
+    end
+    if (word === new_word && expected === old_word) begin
+      $display("  write given up at E3 carried out: read %h, held before %h", word, old_word);
+      round_carried = 1'b1;
+    end
+
+    // the commit that follows without a new write
+    tag = held;
+    reg_write(COMMIT, 32'(ENTRY));
+    headers(4);
+    if (seen != 4) begin
+      $display("  %0d of 4 headers after the commit hold the model's word", seen);
+      round_headers = 1'b1;
+    end
+
+    if (round_high) high_rounds++;
+    if (round_differs) differ_rounds++;
+    if (round_model) model_rounds++;
+    if (round_carried) carried_rounds++;
+    if (round_read) read_rounds++;
+    if (round_rdata) rdata_rounds++;
+    if (round_headers) headers_rounds++;
+    in_round = 1'b0;
+  endtask
+
+  task automatic given_up_verdict();
+    $display("regport reset: given-up writes under pulses of %.1f and %.1f ns, %0d rounds, %0d with the write in the input register at the first reset edge",
+             SHORT_PULSE_NS, LONG_PULSE_NS, GIVEN_UP_ROUNDS, case_rounds);
+    $display("regport reset: given-up writes carried out in %0d rounds, read-back differs from the model or the rule in %0d, reg_rdata in %0d",
+             carried_rounds, read_rounds, rdata_rounds);
+    $display("regport reset: reg_ack high inside the reset in %0d rounds, differs from the model in %0d", high_rounds,
+             differ_rounds);
+    $display("regport reset: other outputs differ from the model in %0d rounds, headers without the model's word in %0d",
+             model_rounds, headers_rounds);
+    if (carried_rounds != 0) begin
+      fail($sformatf("staging write given up at the reset carried out in %0d of %0d rounds", carried_rounds,
+                     GIVEN_UP_ROUNDS));
+    end
+    if (read_rounds != 0) fail($sformatf("read-back differs from the model in %0d of %0d rounds", read_rounds, GIVEN_UP_ROUNDS));
+    if (rdata_rounds != 0) fail($sformatf("reg_rdata differs from the model in %0d of %0d rounds", rdata_rounds, GIVEN_UP_ROUNDS));
+    if (high_rounds != 0) fail($sformatf("reg_ack high inside the reset in %0d of %0d rounds", high_rounds, GIVEN_UP_ROUNDS));
+    if (differ_rounds != 0) fail($sformatf("reg_ack differs from the model in %0d of %0d rounds", differ_rounds, GIVEN_UP_ROUNDS));
+    if (model_rounds != 0) fail($sformatf("outputs differ from the model in %0d of %0d rounds", model_rounds, GIVEN_UP_ROUNDS));
+    if (headers_rounds != 0) fail($sformatf("headers without the model's word in %0d of %0d rounds", headers_rounds, GIVEN_UP_ROUNDS));
+    if (case_rounds < GIVEN_UP_ROUNDS / 3) fail("too few rounds reached the case");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   initial begin
     logic [31:0] word;
-    pulse_ns = pulse == "long" ? 12.0 : 1.5;
+    pulse_ns = pulse == "long" ? LONG_PULSE_NS : SHORT_PULSE_NS;
     tag = $urandom();
     repeat (4) @(negedge reg_clk);
     compare = 1'b1;
@@ -464,6 +619,11 @@ module regport_reset_tb;
     reg_write(COMMIT, 32'(ENTRY));
     headers(4);
     if (seen != 4) fail("the entry's first version is not in the headers");
+
+    if (given_up) begin
+      for (int r = 0; r < GIVEN_UP_ROUNDS; r++) given_up_round(r);
+      given_up_verdict();
+    end
 
     for (int r = 0; r < ROUNDS; r++) round(r);
 
