@@ -51,3 +51,8 @@ set_output_delay {*}$register_outside -max 4000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
+
+# scan_en has a budget against each clock, counted from that clock's own registers, so each of its
+# two delays times only the registers of its own clock
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
