@@ -570,6 +570,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - not recorded
+   * - ``r61``
+     - both
+     - trial of the register-domain reset fixes: ``make finish`` on a clean clone of ``698295c`` and sign-off of both levels at 1.15 GHz without the function checks, DRC and LVS; the top failed hold in the mode ``shift`` at ``scan_en``'s delay against ``reg_clk`` (1,688 endpoints, -170 ps at FF), which ``8d7bfb0`` confines to ``reg_clk``'s registers
+     - slice +30.1, top +20.9 at 0.869 ns (sign-off)
+     - 0
+     - slice +12.1; top -227.6 in the mode ``shift`` at SS, +11.4 at FF in the own timing with ``8d7bfb0``'s constraints
+     - none
+     - not run
+     - slice 5,653, top 5,475
+   * - ``r63``
+     - both revisions
+     - ``make bench-seeds`` on a clean clone of ``8d7bfb0``: every bench run at RTL on seeds 1 to 30; base 330 of 330, ECO 330 of 330
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - not recorded
 
 ``r58`` is the run of record of release 1.5: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
