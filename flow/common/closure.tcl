@@ -69,6 +69,76 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# the repair can size a driver down below what its net's wires allow, since it keeps sign-off's
+# extraction of nets that it does not reroute; each driver of a pin over the slew limit takes the
+# next larger equivalent cell until the limit holds
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    lsort -unique $pins
+}
+
+proc slew_driver {pin_name} {
+    set pin [get_pins $pin_name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+
+proc next_size {cell} {
+    set master [get_lib_cells -of_objects $cell]
+    set area [get_property $master area]
+    set suffix [lindex [split [get_name $master] _] end]
+    set best ""
+    foreach candidate [sta::find_equiv_cells $master] {
+        set name [get_name $candidate]
+        if {[lindex [split $name _] end] ne $suffix || [get_property $candidate area] <= $area} continue
+        set kept_out 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set kept_out 1
+            }
+        }
+        if {$kept_out} continue
+        if {$best eq "" || [get_property $candidate area] < [get_property $best area]} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# the limit is kept 30 ps inside sign-off's 320 ps, since the nets of resized cells are routed again
+set_max_transition [expr {[info exists ::env(CLOSURE_SLEW_LIMIT)] ? $::env(CLOSURE_SLEW_LIMIT) : 290}] [current_design]
+set resized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set pins [slew_violators]
+    if {[llength $pins] == 0} break
+    foreach pin_name $pins {
+        set cell [slew_driver $pin_name]
+        if {$cell eq ""} {
+            puts "closure: $pin_name is over the slew limit and has no cell driving it"
+            continue
+        }
+        set larger [next_size $cell]
+        if {$larger eq ""} {
+            puts "closure: $pin_name is over the slew limit and [get_full_name $cell] has no larger size"
+            continue
+        }
+        puts "closure: [get_full_name $cell] from [get_name [get_lib_cells -of_objects $cell]] to [get_name $larger] for the slew at $pin_name"
+        replace_cell $cell $larger
+        incr resized
+    }
+}
+puts "closure: $resized drivers sized up for slew, [llength [slew_violators]] pins still over the limit"
 detailed_placement
 
 # every net on a new, resized or moved cell loses its wires and is routed again
