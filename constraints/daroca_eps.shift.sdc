@@ -1,4 +1,3 @@
-# the tester pulses both clocks from one edge, so paths between them are timed as within one clock
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -49,10 +48,10 @@ set_input_delay {*}$register_outside -max 4000 $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 4000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
-set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
 
-# scan_en has a budget against each clock, counted from that clock's own registers, so each of its
-# two delays times only the registers of its own clock
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# register port crossings
+# a capture pulses both clocks from one tester edge, so hold between them is timed as within one clock;
+# the request, acknowledge and busy still cross through their synchronizers, so setup between the clocks
+# is bounded to one shift cycle
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
