@@ -17,8 +17,8 @@ File                       Level   Mode  Clocks                                H
 ========================== ======= ===== ===================================== =========================
 
 In the mode ``shift`` ``scan_en`` is an ordinary input with a budget of 4,000 ps, so that its buffer
-tree to every scan multiplexer and clock gate is timed. It is timed against both clocks at the top,
-because it reaches the register port's flip-flops too.
+tree to every scan multiplexer and clock gate is timed. At the top it is timed against ``clk`` alone,
+and reaches the register port's flip-flops as a crossing to ``reg_clk``, whose tree is earlier.
 
 Every clock has a setup uncertainty of 30 ps and a hold uncertainty of 8 ps. Cells and nets are
 derated by 5% early and late. The memories have a typical view only, so their delays are derated by
@@ -63,7 +63,8 @@ therefore bounded to two ``clk`` periods (1,904 or 1,738 ps) in both directions,
 because the clocks have no phase relation. The register port's wait after a reset relies on the same
 bounds for the request and for busy and acknowledge (specification, section "Commit engine and register
 port"). In the mode ``shift`` both clocks are the tester's clock, and a capture pulses them from one
-edge, so paths between them are timed as within one clock, hold included. About 130 ``clk`` flip-flops
+edge, so hold between them is timed as within one clock, while setup between them stays bounded,
+to one shift period. About 130 ``clk`` flip-flops
 of the commit engine and the next-hop table capture from ``reg_clk`` flip-flops, and the ``clk`` tree's
 insertion delay is about 200 ps longer, so the top's layout removes the functional hold waiver from its
 own constraints at the clock tree stage and repairs those paths with the rest. The bound lets the register port stay at the west end of the strip while the next-hop

@@ -226,7 +226,7 @@ Every flip-flop is a scan flip-flop except the first two stages of each reset sy
 
 Each slice has eight chains, of 1,159 flip-flops (chains 0 and 4) and 1,160 (the others), which the top joins in pairs. The counts include the spare flip-flops (58 a slice and 36 at the top, two of them on ``reg_clk``), and each bank's spare flip-flops stand in a chain with its control bits. The ECO revision takes 20 of the slice's spare flip-flops for its new control bits and changes no chain. No chain mixes clocks. The SRAM macros are not in the chains.
 
-To shift, hold ``scan_mode``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` high, and pulse ``clk`` and ``reg_clk`` at up to 100 MHz. The project's scan check shifts every chain in simulation with both clocks pulsed together. A capture cycle has ``scan_en`` low. The mode ``shift`` of the constraints times this test, with ``scan_mode`` held at 1 and ``scan_en`` timed as an input with 4.0 ns outside against each clock's own registers. Both clocks must come from one tester edge, since the mode times the paths between them, hold included, as within one clock. The mode ``func`` holds both test inputs at 0, and the chip must do the same.
+To shift, hold ``scan_mode``, ``rst_n``, ``reg_rst_n`` and ``scan_en`` high, and pulse ``clk`` and ``reg_clk`` at up to 100 MHz. The project's scan check shifts every chain in simulation with both clocks pulsed together. A capture cycle has ``scan_en`` low. The mode ``shift`` of the constraints times this test, with ``scan_mode`` held at 1 and ``scan_en`` timed as an input with 4.0 ns outside against ``clk``. Both clocks must come from one tester edge, since the mode times hold between them as within one clock. The mode ``func`` holds both test inputs at 0, and the chip must do the same.
 
 Memories
 --------
