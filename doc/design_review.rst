@@ -312,5 +312,5 @@ Three faults of release 1.5 were found after it was signed off, outside any revi
      - the register port's crossing bench, with the delays up to the bounds and the ``clk`` phase swept at both periods (``make regport-checks``)
    * - 53. The mode ``shift`` waived hold between ``clk`` and ``reg_clk`` because the clocks had no phase relation, while in that mode both are the tester's clock. About 130 ``clk`` flip-flops that capture from ``reg_clk`` flip-flops went unchecked, with a ``clk`` tree about 200 ps later than the ``reg_clk`` tree.
      - minor
-     - The mode ``shift`` times paths between the clocks as within one clock, and the top's layout repairs their hold from the clock tree stage on. The functional mode keeps its waiver.
+     - The mode ``shift`` times hold between the clocks as within one clock and keeps setup bounded to one shift period, and the top's layout repairs that hold from the clock tree stage on. The functional mode keeps its waiver.
      - sign-off's hold check of the mode ``shift`` at the top and flat timing in the mode ``shift``

@@ -7,7 +7,7 @@ The slice's layout and figures equal release 1.5's: setup +30.1 ps, hold +12.1 p
 
     fail hold/shift/FF: -0.17034 ns (at least 0), scan_en to u_output.g_queue[0].g_group[3].u_data.q[88]$_DFF_P_/SE; 1688 of 15689 endpoints miss, by 86.6 ns in all
 
-All 1,688 misses start at ``scan_en`` with its delay against ``reg_clk``, which counts from the register port's registers, and end at scan enables of ``clk`` registers, whose tree is about 200 ps later. Before this release the hold waiver between the clocks covered these paths too. From ``8d7bfb0`` each of ``scan_en``'s two delays in the mode ``shift`` times only its own clock's registers. With that constraint, the project's own timing of this run's routed top and sign-off's FF extraction read, in the mode ``shift`` at FF:
+All 1,688 misses start at ``scan_en`` with its delay against ``reg_clk``, which counts from the register port's registers, and end at scan enables of ``clk`` registers, whose tree is about 200 ps later. Before this release the hold waiver between the clocks covered these paths too. ``8d7bfb0`` confined each of ``scan_en``'s two delays in the mode ``shift`` to its own clock's registers by two false paths. With that constraint, the project's own timing of this run's routed top and sign-off's FF extraction read, in the mode ``shift`` at FF:
 
 .. list-table::
    :header-rows: 1
@@ -21,4 +21,4 @@ All 1,688 misses start at ``scan_en`` with its delay against ``reg_clk``, which 
    * - ``clk`` to ``reg_clk``
      - +273.9 ps (the acknowledge synchronizer)
 
-Every other item that ran passed at the top, setup included. DRC, LVS and the function checks did not run on this layout. The release run ``r62`` is on ``8d7bfb0``.
+Every other item that ran passed at the top, setup included. DRC, LVS and the function checks did not run on this layout. The first release run, ``r62`` on ``8d7bfb0``, then failed sign-off's checks of constrained crossings and of exceptions on those two false paths, and ``06eb1c1`` replaced them by a single ``scan_en`` delay against ``clk``.

@@ -572,7 +572,7 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not recorded
    * - ``r61``
      - both
-     - trial of the register-domain reset fixes: ``make finish`` on a clean clone of ``698295c`` and sign-off of both levels at 1.15 GHz without the function checks, DRC and LVS; the top failed hold in the mode ``shift`` at ``scan_en``'s delay against ``reg_clk`` (1,688 endpoints, -170 ps at FF), which ``8d7bfb0`` confines to ``reg_clk``'s registers
+     - trial of the register-domain reset fixes: ``make finish`` on a clean clone of ``698295c`` and sign-off of both levels at 1.15 GHz without the function checks, DRC and LVS; the top failed hold in the mode ``shift`` at ``scan_en``'s delay against ``reg_clk`` (1,688 endpoints, -170 ps at FF), which ``06eb1c1`` removes by timing ``scan_en`` against ``clk`` alone
      - slice +30.1, top +20.9 at 0.869 ns (sign-off)
      - 0
      - slice +12.1; top -227.6 in the mode ``shift`` at SS, +11.4 at FF in the own timing with ``8d7bfb0``'s constraints
