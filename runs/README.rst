@@ -579,6 +579,15 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - slice 5,653, top 5,475
+   * - ``r62``
+     - both
+     - first release run of release 1.6 on ``8d7bfb0``, stopped in the top's sign-off at 1.05 GHz: ``eps_slice`` SIGNOFF PASS; the top failed the slew limit at one pin after its closure round (341.5 ps against 320 ps), and the constrained-crossing and exception checks of the mode ``shift``
+     - slice +113.1 at 0.952 ns (sign-off); top passed slack
+     - 0
+     - slice +12.1; top passed slack
+     - none
+     - slice 0 beyond the stock rules; top not run
+     - slice 5,653
    * - ``r63``
      - both revisions
      - ``make bench-seeds`` on a clean clone of ``8d7bfb0``: every bench run at RTL on seeds 1 to 30; base 330 of 330, ECO 330 of 330
