@@ -183,7 +183,7 @@ Sign-off estimates the block's power on the sustained workload (the bench's ``wo
      - 72.0 and 384.4 mW
      - 93.4 and 524.2 mW
 
-The ECO revision draws within 0.5 mW of the base at each level. The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
+The release 1.6 candidate (run r64) has the slice of release 1.5, and its top with its slices draws 291.37 mW and drops 1.14% on its worse rail at 1.05 GHz; its 1.15 GHz figures were not measured. The ECO revision draws within 0.5 mW of the base at each level. The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
 Scan
 ----

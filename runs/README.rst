@@ -597,6 +597,24 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not routed
      - none
      - not recorded
+   * - ``r64``
+     - both
+     - release run of release 1.6 on ``06eb1c1``, stopped before the 1.15 GHz configurations at the end of the session: ``eps_slice`` and ``daroca_eps`` SIGNOFF PASS at 1.05 GHz; the top reads -30.4 ps at 0.869 ns in the own timing (``hdr_ready`` to header gate 2)
+     - slice +113.1, top +52.6 at 0.952 ns (sign-off)
+     - 0
+     - slice +12.1, top +13.3
+     - none
+     - 0 beyond the stock rules
+     - slice 5,653, top 5,625
+   * - ``r65``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``8690115``, empty home folder: 14 passed, 0 failed, 61 min (beside run ``r64``, which slowed it)
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
 
 ``r58`` is the run of record of release 1.5: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
