@@ -1,7 +1,7 @@
 Release run of release 1.6, stopped at the end of the session
 =============================================================
 
-Run ``r64``: ``make signoff THREADS=8 SIGNOFF_JOBS=14`` on a clean checkout of ``06eb1c1``, started at 13:24 UTC. It rebuilt both revisions from synthesis to GDS and ran sign-off of the 1.05 GHz configurations. CI (run ``r65``) and ``make handoff`` ran beside it until 14:37 and slowed it, and the top's DRC alone took 52 minutes. The run was stopped when the session's time for runs ended, before the 1.15 GHz configurations, so release 1.6 is not signed off.
+Run ``r64``: ``make signoff THREADS=8 SIGNOFF_JOBS=14`` on a clean checkout of ``06eb1c1``, started at 13:24 UTC. It rebuilt both revisions from synthesis to GDS and ran sign-off of the 1.05 GHz configurations. The ECO revision again used 80 spares with no base cell changed (``eco: 80 spares used, 143 nets routed again``). CI (run ``r65``) and ``make handoff`` ran beside it until 14:37 and slowed it, and the top's DRC alone took 52 minutes. The run was stopped when the session's time for runs ended, during the ECO top's sign-off at 1.05 GHz and before the 1.15 GHz configurations, so release 1.6 is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,12 @@ Run ``r64``: ``make signoff THREADS=8 SIGNOFF_JOBS=14`` on a clean checkout of `
      - +13.3 ps (both modes)
      - 291.37 mW
      - 1.14%
+   * - ``eps_slice_eco``
+     - SIGNOFF PASS
+     - +104.9 ps
+     - +12.1 ps
+     - 56.90 mW
+     - as release 1.5
    * - 1.15 GHz configurations, ECO top, flat timing, slice budgets, own checks
      - not reached
      -
