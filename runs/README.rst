@@ -599,7 +599,7 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - not recorded
    * - ``r64``
      - both
-     - release run of release 1.6 on ``06eb1c1``, stopped before the 1.15 GHz configurations at the end of the session: ``eps_slice`` and ``daroca_eps`` SIGNOFF PASS at 1.05 GHz; the top reads -30.4 ps at 0.869 ns in the own timing (``hdr_ready`` to header gate 2)
+     - release run of release 1.6 on ``06eb1c1``, stopped before the 1.15 GHz configurations at the end of the session: ``eps_slice``, ``daroca_eps`` and ``eps_slice_eco`` SIGNOFF PASS at 1.05 GHz; the top reads -30.4 ps at 0.869 ns in the own timing (``hdr_ready`` to header gate 2)
      - slice +113.1, top +52.6 at 0.952 ns (sign-off)
      - 0
      - slice +12.1, top +13.3
