@@ -24,5 +24,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: [llength $::memory_clocks] memory clock pins held back"
 
+# clock gates whose enables come late take a faster cell of the same footprint before the tree is built
+if {[info exists ::env(FAST_GATE_CELL)]} {
+    set fast_master [[ord::get_db] findMaster $::env(FAST_GATE_CELL)]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $::env(FAST_GATE_MATCH) [$inst getName]]} {
+            $inst swapMaster $fast_master
+            incr swapped
+        }
+    }
+    puts "clock tree: $swapped clock gates take $::env(FAST_GATE_CELL)"
+}
+
 # the platform's clock wire estimate is far above the M5 wires the tree is routed on
 set_wire_rc -clock -layer M5

@@ -75,31 +75,38 @@ foreach inst [$block getInsts] {
 }
 
 # delay buffers on one clock pin until its arrival has moved by the goal, without a step that would
-# take it past the limit
-proc delay_clock_pin {inst_name pin goal limit cell prefix} {
+# take it past the limit; each step takes the first of the cells that keeps within the limit, so that
+# a pin whose room is shorter than the strong cell's step still moves by a weaker cell's
+proc delay_clock_pin {inst_name pin goal limit cells prefix} {
     set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
     lassign [$iterm getAvgXY] ok x y
     set sta_pin [get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin]
     set start [get_property $sta_pin arrival_max_rise]
     set moved 0.0
-    set last_step 0.0
     set step 0
-    while {$step < 6 && $moved < $goal && $moved + $last_step <= $limit} {
+    while {$step < 6 && $moved < $goal} {
         set tag [regsub -all {[^A-Za-z0-9]} $inst_name _]_${pin}_$step
-        insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name ${prefix}_$tag -net_name ${prefix}_${tag}_net
-        [$iterm getNet] setSigType CLOCK
-        estimate_parasitics -placement
-        set now [expr {[get_property $sta_pin arrival_max_rise] - $start}]
-
-        # a step past the limit is taken back: a first step of up to 38.5 ps put header registers
-        # 44.8 ps after the port registers' mean at sign-off, past the 43.45 ps allowed
-        if {$now > $limit} {
-            remove_delay_buffer $iterm
+        set placed 0
+        foreach cell $cells {
+            insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name ${prefix}_$tag -net_name ${prefix}_${tag}_net
+            [$iterm getNet] setSigType CLOCK
             estimate_parasitics -placement
+            set now [expr {[get_property $sta_pin arrival_max_rise] - $start}]
+
+            # a step past the limit is taken back: a first step of up to 38.5 ps put header registers
+            # 44.8 ps after the port registers' mean at sign-off, past the 43.45 ps allowed
+            if {$now > $limit} {
+                remove_delay_buffer $iterm
+                estimate_parasitics -placement
+                continue
+            }
+            set placed 1
             break
         }
-        set last_step [expr {$now - $moved}]
+        if {!$placed} {
+            break
+        }
         set moved $now
         incr step
     }
@@ -146,7 +153,7 @@ foreach gate [get_cells u_output.g_header*.u_data.u_gate.u_icg] {
 set latest_group [tcl::mathfunc::max {*}[dict values $header_arrivals]]
 dict for {name latest} $header_arrivals {
     set limit [expr {min($::env(HEADER_GATE_LIMIT), $latest_group + $::env(HEADER_SPREAD) - $latest)}]
-    set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $limit BUFx12f_ASAP7_75t_R clkdelay]
+    set moved [delay_clock_pin $name CLK $::env(HEADER_GATE_DELAY) $limit $::env(HEADER_GATE_DELAY_CELLS) clkdelay]
     puts [format "clock balance: %s clocked %.1f ps later, its registers %.1f ps after the latest group's" $name $moved \
         [expr {$latest + $moved - $latest_group}]]
 }

@@ -57,6 +57,13 @@ export SLICE_CLOCK_LEAD = 22
 export HEADER_GATE_DELAY = 25
 export HEADER_GATE_LIMIT = 45
 export HEADER_SPREAD = 12
+# a header gate's delay step takes the first of these cells that keeps within its limit: one BUFx12f
+# step took every gate past its limit in run r64, and none moved
+export HEADER_GATE_DELAY_CELLS = BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# the header gates, whose enables come from hdr_ready across the strip, take the SLVT cell of the same
+# footprint, whose enable setup at SS is about 7 ps shorter than the RTL's LVT cell's
+export FAST_GATE_CELL = ICGx2_ASAP7_75t_SL
+export FAST_GATE_MATCH = u_output.*header*.u_gate.u_icg
 export REORDER_WRITE_GOAL = 30
 export HOLD_PORT_NETS = 1
 export HOLD_BETWEEN_CLOCKS = reg_clk clk clk reg_clk
