@@ -615,7 +615,25 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - not run
      - not recorded
+   * - ``r66``
+     - top
+     - trial layouts: run ``r64`` repeated on ``0befb17`` and traced; then the top again with the header gates' SLVT cell and the delay step's weaker cells (``1db23a3``), sign-off's slack and other checks at 1.15 GHz on it
+     - +12.0 at 0.869 ns (sign-off; ``r64``'s layout -27.7 on sign-off's wires)
+     - 0
+     - +14.1
+     - none
+     - not run
+     - 5,372
+   * - ``r67``
+     - both
+     - release run of release 1.6: ``make signoff`` on a clean checkout of ``1db23a3``, all eight configurations SIGNOFF PASS, flat timing, slice budgets, own and ECO checks pass; ``make handoff`` passes
+     - slice +113.1 and +30.1, top +95.0 and +12.0 at 0.952 and 0.869 ns (sign-off)
+     - 0
+     - slice +12.1, top +14.1
+     - none
+     - 0 beyond the stock rules
+     - slice 5,653, top 5,372
 
-``r58`` is the run of record of release 1.5: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
+``r67`` is the run of record of release 1.6: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r67.txt`` its summary lines and the result lines of flat timing, the slice budgets and the own checks. ``r58`` was the run of record of release 1.5: ``signoff.csv`` held its figures until ``r67`` for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
 ``r33`` is the run of record of release 1.2, ``r28`` that of release 1.1 and ``r24`` that of release 1.0: ``signoff.csv`` holds ``r33``'s figures for all four configurations, written by ``--record`` (it replaced ``r32``'s and before them ``r28``'s, which ``excerpts/*_r32.txt`` and ``excerpts/*_r28.txt`` keep with their records, as ``excerpts/*_r24.txt`` keep ``r24``'s), and ``excerpts/*_r33.txt`` hold each run's summary lines and the result lines of flat timing and the own checks. Earlier rows of ``signoff.csv`` (``r07``, ``r13``, ``r17``) were replaced by ``r24``'s; up to release 1.1 the slices' figures were the same as in ``r13`` and ``r17``, since the layouts repeat, and from release 1.2 the spares change them. ``r07``'s function checks could not run, because the design description named no bench when it started. ``r19`` and ``r20`` were stopped in their DRC when the session's time ran out, and recorded nothing. Runs ``r15``, ``r16`` and ``r18`` were stopped before their end once their layouts or configurations had been replaced, and recorded nothing. A second start of run ``r19`` was stopped by the machine's memory limit, with three sign-off runs and CI side by side, and was started again alone beside ``r20``. A DRC-only run of the top beside ``r24`` was stopped once ``r24`` reached its DRC; its first windows are described in ``r24``'s record.
