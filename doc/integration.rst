@@ -156,11 +156,11 @@ The drop analysis assumes each rail's bumps 43.2 um apart on a staggered grid, o
    * - ``eps_slice``
      - its M6 supply pins
      - 1.0%
-     - 0.29% on ``VDD`` and 0.31% on ``VSS`` at 1.15 GHz, 0.26% and 0.29% at 1.05 GHz, in both revisions (release 1.5, run r58; release 1.4 at 1.15 GHz: 0.63%)
+     - 0.29% on ``VDD`` and 0.31% on ``VSS`` at 1.15 GHz, 0.26% and 0.29% at 1.05 GHz, in both revisions (releases 1.5 and 1.6, runs r58 and r67; release 1.4 at 1.15 GHz: 0.63%)
    * - ``daroca_eps``
      - the bumps on its M9 straps
      - 2.0%
-     - 1.21% on ``VDD`` and 1.24% on ``VSS`` at 1.15 GHz, 1.11% and 1.14% at 1.05 GHz, in both revisions (release 1.5, run r58; release 1.4 at 1.15 GHz: 1.83% and 1.86%)
+     - 1.21% on ``VDD`` and 1.24% on ``VSS`` at 1.15 GHz, 1.11% and 1.14% at 1.05 GHz, in both revisions (releases 1.5 and 1.6, runs r58 and r67; release 1.4 at 1.15 GHz: 1.83% and 1.86%)
 
 Sign-off estimates the block's power on the sustained workload (the bench's ``workload`` run, 2,000 four-entry headers) from the memories' views, the limits' macro powers below and the simulated activity. From release 1.5 each memory clock runs only in the cycles in which its memory can be accessed, so the block draws less the fewer headers it carries, and an idle block draws little more than its leakage, its clock tree and the macro powers.
 
@@ -183,7 +183,7 @@ Sign-off estimates the block's power on the sustained workload (the bench's ``wo
      - 72.0 and 384.4 mW
      - 93.4 and 524.2 mW
 
-The release 1.6 candidate (run r64) has the slice of release 1.5, and its top with its slices draws 291.37 mW and drops 1.14% on its worse rail at 1.05 GHz; its 1.15 GHz figures were not measured. The ECO revision draws within 0.5 mW of the base at each level. The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
+Release 1.6 (run r67) has the slice of release 1.5, and its top with its slices draws 291.75 mW at 1.05 GHz and 316.80 mW at 1.15 GHz, and drops 1.11% on ``VDD`` and 1.14% on ``VSS`` at 1.05 GHz, 1.21% and 1.24% at 1.15 GHz. The ECO revision draws within 0.5 mW of the base at each level. The drop budget counts each memory at its timing view's power plus a macro power of 4 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram7_256x32``, 2.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeregfile_64x64``.
 
 Scan
 ----
@@ -291,7 +291,7 @@ Known weaknesses
 - The SRAMs are placeholders with typical views only (see "Memories"), so every timing, power and drop figure that rests on them is an estimate.
 - The top's tree stage aims the slices' registers 22 ps ahead of its own on the placement's estimate of the clock wires, because the extracted wires put them about 23 ps later than that estimate. The lead is a figure measured on releases 1.1 and 1.2, not a balance on extracted wires: in run r39 the slices stand 5.8 ps before to 13.7 ps after the top's registers at SS and up to 22.1 ps after at FF, and flat timing passes with that (result beats +62.8 ps of setup at 0.869 ns, buses into the slices +28.2 ps of hold).
 - An outline is judged before detailed routing on a static-drop estimate of the project's own (``make outline-judges``), since sign-off's drop check needs routed nets. From release 1.2 it reads 4 to 18% above sign-off on the routed tops of releases 1.0 and 1.1, where the slices set the worst drop, and up to 15% below beside the memories (specification, section "Clock, power and scan"). Its solver divides the grid differently from sign-off's, and the flow's extraction gives M8 and M9 0.336 and 0.356 ohm a square where sign-off takes M7's 0.401. The estimate of release 1.1, run again on run r28's global-routed top, read 1.23% and 0.71% where run r26 had recorded 0.64% and 0.42% on its own build; r26's database is gone, so that difference was not traced.
-- At 0.869 ns the top keeps +25.0 ps of setup and the slice +21.6 ps (run r47; run r38 saw about 20 ps of difference between builds before the repair was set to close every path within reach). The top's port registers stand within 36.4 ps of the mean clock arrival, against a limit of 43.45 ps.
+- At 0.869 ns the top keeps +12.0 ps of setup and the slice +30.1 ps (release 1.6, run r67; flat timing +10.4 ps between registers). The top's worst paths are a reorder memory's write data and the commit engine's paths into ``u_commit.tbl_wdata``, which share their last gates with the staging registers' paths and carry hold buffers for hold between ``clk`` and ``reg_clk`` in the mode ``shift``. Layouts of the same sources differ by tens of ps on the tightest paths: release 1.6's first release build read -30.4 ps from ``hdr_ready`` to the header gates in the project's own timing (run r64). The top's port registers stand within 29.5 ps of the mean clock arrival, against a limit of 43.45 ps.
 - The top's global-route repair leaves hold misses under 30 ps to the round after detailed routing, and the closure stage pads the top's input-port paths to 40 ps of hold at FF (271 buffers in run r39), because the estimate before routing read hold up to 60 ps shorter than the extracted wires.
 - The descriptor buffer's registers hang after the mean clock arrival, and its inputs depend on the closure stage's hold rounds on sign-off's extraction from before the rounds, at SS and at FF; the new buffers' own wires are not in those rounds' figures, and sign-off's run decides.
 - The top's ``clk`` tree is deeper than release 1.1's (492.0 to 741.9 ps in run r39, 465.3 to 738.3 ps in release 1.1 and 509.4 to 798.7 ps in release 1.2). The cause is the top's spare flip-flops on the tree, at the spare grid's points away from the other registers (specification, section "Clock, power and scan"). Held off the tree they made the top's registers 44 ps earlier, but the offsets set for the tree as built then missed, so release 1.3 keeps them on it.

@@ -241,7 +241,7 @@ The top's ``clk`` pin is at the middle of the north edge, over the channel betwe
 
 The balance is made on the tree stage's estimate of the clock wires, and the extracted wires put the slices' registers later than that estimate: 19.5 to 27.5 ps after the top's in release 1.1 (runs r27 and r28) and 22.7 to 24.4 ps after in release 1.2 (run r33), where the estimate had them level. The lead takes that difference back, so that on sign-off's wires the slices' registers stand level with the top's. The offset gives the paths into the slices (the packet and table buses, registered at the slice's edge) that much more setup and that much less hold, and the paths out of them (result beats into the reorder memories) that much less setup and more hold. At 0.869 ns the result beats closed only with the slices less than about 5 ps late (run r37), while the buses into the slices had setup to spare and take their hold from the top's own pads (section "Budgets"). The offset is therefore set from both crossings in flat timing, at SS for setup and at FF for hold.
 
-The sixteen clock gates of the header output register take ``hdr_ready`` at their enables, across up to 480 um of the south edge from its pin, and the header outputs behind them had far more setup than that path. Each gate is clocked about 25 ps later (``HEADER_GATE_DELAY``), by no more than 45 ps (``HEADER_GATE_LIMIT``), by delay buffers on its clock pin. Each step takes the first cell of a list (``HEADER_GATE_DELAY_CELLS``: BUFx12f, BUFx6f, BUFx4f, BUFx2) that keeps the gate within its limit, since in release 1.6's first release build (run r64) one BUFx12f step took every gate past its limit and none moved. From release 1.6 the seventeen gates of the header output register (the sixteen data gates and the sideband's) are the SLVT cell of the RTL's ICGx2 (``FAST_GATE_CELL``), swapped before the tree is built, since its enable setup at SS is about 7 ps shorter. The header registers are port registers and must stand within 5% of the period of the mean clock arrival, 43.45 ps at 0.869 ns. They are 530 of the 641 port registers, so their skew from the mean follows the spread between the sixteen gates' groups, and from release 1.5 a gate is moved only while its registers stay within 12 ps (``HEADER_SPREAD``) of the latest group as the tree stage's estimate puts it before any move. That estimate reads the groups in sign-off's order but not at sign-off's distance from the mean, and a uniform move took one group 56.0 ps past the mean in release 1.5's first release build.
+The sixteen clock gates of the header output register take ``hdr_ready`` at their enables, across up to 480 um of the south edge from its pin, and the header outputs behind them had far more setup than that path. Each gate is clocked about 25 ps later (``HEADER_GATE_DELAY``), by no more than 45 ps (``HEADER_GATE_LIMIT``), by delay buffers on its clock pin. Each step takes the first cell of a list (``HEADER_GATE_DELAY_CELLS``: BUFx12f, BUFx6f, BUFx4f, BUFx2) that keeps the gate within its limit, since in release 1.6's first release build (run r64) one BUFx12f step took every gate past its limit and none moved; in release 1.6's layout (run r67) twelve gates moved 24.6 to 30.0 ps by one BUFx12f each, and gates 6, 13, 14 and 15, for which every cell of the list passed the limit, did not move. From release 1.6 the seventeen gates of the header output register (the sixteen data gates and the sideband's) are the SLVT cell of the RTL's ICGx2 (``FAST_GATE_CELL``), swapped before the tree is built, since its enable setup at SS is about 7 ps shorter. The header registers are port registers and must stand within 5% of the period of the mean clock arrival, 43.45 ps at 0.869 ns. They are 530 of the 641 port registers, so their skew from the mean follows the spread between the sixteen gates' groups, and from release 1.5 a gate is moved only while its registers stay within 12 ps (``HEADER_SPREAD``) of the latest group as the tree stage's estimate puts it before any move. That estimate reads the groups in sign-off's order but not at sign-off's distance from the mean, and a uniform move took one group 56.0 ps past the mean in release 1.5's first release build.
 
 Each reorder memory captures its writes at ``wclk`` and launches its reads at ``rclk``. The result beats from the far slices set the top's worst setup, and the latest memory captured its writes about 145 ps after the middle of the memories' range in release 1.2. So where the tree stage's estimate reads a memory's write setup under 30 ps (``REORDER_WRITE_GOAL``) and its write hold leaves room (the shift at FF is taken as 0.6 of that at SS), its ``wclk`` gets BUFx12f delay buffers by up to 40 ps. Its ``rclk`` stays on the copy of the nearest leaf buffer, with the reads.
 
