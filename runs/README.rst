@@ -633,6 +633,15 @@ Each row is a run that decided something. Slack figures are at SS with 5% OCV, f
      - none
      - 0 beyond the stock rules
      - slice 5,653, top 5,372
+   * - ``r68``
+     - CI
+     - ``.ci/run`` on a clean checkout of ``1db23a3``, empty home folder: 14 passed, 0 failed, 25 min (beside ``make handoff`` of run ``r67``'s build for its first minutes)
+     - as the flow
+     - not recorded
+     - as the flow
+     - none
+     - not run
+     - not recorded
 
 ``r67`` is the run of record of release 1.6: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r67.txt`` its summary lines and the result lines of flat timing, the slice budgets and the own checks. ``r58`` was the run of record of release 1.5: ``signoff.csv`` held its figures until ``r67`` for all eight configurations, written by ``--record``, and ``excerpts/signoff_summary_r58.txt`` its summary lines. ``r47`` was the run of record of release 1.4: ``signoff.csv`` holds its figures for all eight configurations, written by ``--record``, and ``excerpts/*_r47.txt`` hold each run's summary lines, flat timing, the slice budgets, the own checks, the hand-off check and the path groups. ``r39`` is the run of record of release 1.3: ``signoff.csv`` held its figures until ``r47`` for all eight configurations, written by ``--record`` (``eps_slice_1150``'s rows from its second run), and ``excerpts/*_r39.txt`` hold each run's summary lines, flat timing, the own checks, the hand-off check, the path groups and the slice budgets measured on its layout. ``excerpts/*_r33.txt`` keep release 1.2's.
 ``excerpts/power_breakdown_r44.txt`` holds the output of ``r44``'s power breakdown and sign-off's lines on power from the runs that it split.
